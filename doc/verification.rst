@@ -226,8 +226,10 @@ review by their numbers.
                     one new line; partial and full store streams at their exact   S1, M1
                     rates; hits over four banks at one a cycle; a miss answered
                     during a hit stream, and three misses with interleaved fills
-                    answered into one bank's hits; a fill waiting for the port
-                    under hits together with a buffered store, and together with
+                    answered into one bank's hits; misses of one core in three
+                    banks answered into its hit stream to the fourth, which
+                    fills that bank's response queue; a fill waiting for the
+                    port under hits together with a buffered store, and with
                     a release's row reader, at swept fill delays; a picked line
                     replaced and refetched at 12 delays, with and without hits;
                     a fill request right behind its line's last row at 16
@@ -262,20 +264,48 @@ review by their numbers.
                     acknowledgment burst, transmit FIFO full, a region write and  M3
                     19 more packets during the reset, filling the fill and
                     configuration FIFO, answers still in the network with a
-                    packet while the link discards, minimum length; the message
-                    model's case of an empty release after a core reset, held
-                    while the router holds the earlier write and answered only
-                    after its acknowledgment
+                    packet while the link discards, minimum length; a reset that
+                    meets a release backed up into the staging store; the
+                    message model's case of an empty release after a core reset,
+                    held while the router holds the earlier write and answered
+                    only after its acknowledgment
    reset_noc        the same rounds with ``rst_noc_n``, with a packet at the      R8, S2, M2,
-                    first flit that the router may send; the message model's      M3
-                    case of a fill held across a link reset; an empty release
-                    after a link reset with the earlier write in the network
+                    first flit that the router may send; the staging store case;  M3
+                    the message model's case of a fill held across a link reset;
+                    an empty release after a link reset with the earlier write
+                    in the network
    reset_min        each reset alone and both together at their minimum lengths   R12
                     (10 ns and 5 ns), swept in 0.45 ns steps across a write's
                     and its acknowledgment's clock crossings; packets crossing
                     while a reset falls; both resets overlapping; test mode;
                     from a random start
    ===============  ============================================================  =============
+
+The response backlog case of the cache run checks the response path of
+sections 4.3 and 6.3 of the specification. A bank's response queue holds
+up to three responses, its oldest leaves only in a cycle with
+``rsp_ready`` high, and each core takes one response a cycle by round
+robin over the banks. Core 0 misses in three banks with their fills held,
+and each miss is followed by a load of its set, which cycle 3 holds, and
+a hit behind it. Core 0 then queues 60 hits to the fourth bank. Once the
+fills are released, the three banks answer core 0 together and the
+fourth bank's responses wait at the round robin, so its skid buffer and
+response queue fill while its pipeline holds and its data SRAM is idle.
+Every response is judged by the scoreboard and the reference model. The
+case runs eight times, twice with each bank as the fourth, with the fills
+released 5 to 19 cycles after the hits are queued.
+
+The staging store case of the reset_core and reset_noc runs checks
+section 5.11 of the specification, by which a reset empties the staging
+store and frees every tracker entry, and section 7.5, by which the link
+side empties the transmit FIFO when it sees the reset. A release of 64
+full lines runs with acknowledgments held until the tracker's 16 writes
+are out and the rest have backed up into the staging store and the
+banks. The reset pin then falls at a random point of a ``clk_core``
+cycle for 30 to 50 ns, and the acknowledgments stay held for 100 cycles
+after the ports are ready. No write may reach ``noc_tx`` after the
+reset, and a release after it must find nothing to write. A credit probe
+follows.
 
 The plusargs of each run are listed below, in the order in which
 ``make sim`` runs them.
@@ -296,9 +326,10 @@ The plusargs of each run are listed below, in the order in which
    reset_min        ``+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
    ===============  ==================================================================
 
-The nine runs take 8.8 s of simulation together on the RTL
+The nine runs take 10.5 s of simulation together on the RTL
 (``rtl_simulation_s`` of ``signoff run signoff/skopelos_ccu.toml --only
-lock,design,bench``), and that bench check takes 41 s with the build.
+bench,coverage``, run V1). On two cores beside the coverage check, that
+bench check takes 130 s with the build.
 
 7 Drain engine unit testbench
 =============================
@@ -391,10 +422,12 @@ after each flit leaves the router's port buffer.
 9 Results
 =========
 
-The results of ``make sim`` and ``make sim-drain`` on the RTL of this
-checkout are given below. Every top-level run compares its port trace
-with ``ccu_ref`` and every unit bench run with ``ccu_ref_drain``, and no
-run shows a difference.
+The results below come from the bench checks on the RTL of this
+checkout, ``signoff run signoff/NAME.toml --only bench,coverage`` for the three
+levels (run V1), and for the
+unit bench from the coverage check of ``ccu_drain`` in the same run.
+Every top-level run compares its port trace with ``ccu_ref`` and every
+unit bench run with ``ccu_ref_drain``, and no run shows a difference.
 
 .. table:: Results
 
@@ -402,7 +435,8 @@ run shows a difference.
    Run               Result  Figures or notes
    ================  ======  ==================================================
    workload          pass    ``load_hit_cycles`` 6, ``drain_flit_permille`` 1001
-   cache             pass
+   cache             pass    hits behind a response backlog answered after 15
+                             cycles at most
    drain             pass    16 writes issued with acknowledgments held
    coherence         pass
    random collide    pass
@@ -418,41 +452,84 @@ run shows a difference.
    ================  ======  ==================================================
 
 The mutant checks of the three levels (``signoff run signoff/NAME.toml
---only mutants``) gave the results below, with the drain engine's unit
-bench counted as its extra bench.
+--only mutants``, run V1) gave the results below, with the drain engine's
+unit bench counted as its extra bench.
 
 .. table:: Mutants caught
 
    ================  ===========  ============  =========================================
    Level             All          Control       Survivors
    ================  ===========  ============  =========================================
-   ``skopelos_ccu``  29 of 30     19 of 20      a word count off by one in the flit
-                                                register, and a lost reset of
-                                                ``c3_taken``
-   ``ccu_bank``      28 of 30     19 of 20      entry 2 of the response queue loaded in
-                                                every cycle, the clock of one MSHR row
-                                                inverted, and tag reads in idle cycles
-   ``ccu_drain``     29 of 30     19 of 20      staged flop array not loaded in reset,
-                                                and extra staging reads
+   ``skopelos_ccu``  29 of 30     19 of 20      21, a word count off by one in the flit
+                                                register, and 104, a lost reset of
+                                                ``c3_taken`` in bank 3
+   ``ccu_bank``      29 of 30     19 of 20      11, the clock of MSHR line buffer row 3
+                                                inverted, and 92, tag reads in idle
+                                                cycles
+   ``ccu_drain``     29 of 30     19 of 20      28, the staged flop array not loaded in
+                                                reset, and 103, extra staging reads
    ================  ===========  ============  =========================================
 
-The survivors change no port in simulation. The top ties ``issue_limit``
-to 256, above the 128 words that 16 entries can hold, so a word count off
-by one never changes a decision there, and the unit bench catches it.
-``c3_taken`` is read only together with ``c3_request``, which the reset
-clears, and its next value comes from registers that the reset clears.
-While entry 2 of a bank's response queue is valid the pipeline holds,
-so the push data that it reloads is the response it already holds. The
-MSHR row clocked on the wrong edge is loaded half a cycle early and never
-read in the cycle of its load. The extra tag and staging reads fall in
-cycles whose read data no decision uses, and the staged flop array holds
-data that is read only behind its valid count. By the top-level bench
-alone the drain engine's mutants reach 25 of 30, short of the 26 that a
-release counts without the extra bench.
+The response backlog case of the cache run catches mutant 6 of the bank,
+which reloads entry 2 of the response queue in every cycle. While that
+entry is valid the pipeline holds, but the push data follows the data
+SRAM output, which changes once the SRAM is idle. The third queued
+response then leaves with the wrong data, and the reference model and
+the scoreboard both fail the run. In the check before this case was
+added (the sign-off run of R3), the mutant survived every run.
+
+The survivors change no port in any run of these checks. The reasons
+below come from reading the RTL against the runs. They are not proofs,
+and the check's own proof step set none of them aside.
+
+.. table:: Survivors
+
+   ================  ======  ============================================================
+   Level             Mutant  Why no port shows it
+   ================  ======  ============================================================
+   ``skopelos_ccu``  21      The top ties ``issue_limit`` to 256. Sixteen tracker entries
+                             hold at most 128 words, or 144 with the extra word, so the
+                             count never reaches the limit and decides nothing. Only the
+                             drain engine's unit bench drives a limit that the count can
+                             reach.
+   ``skopelos_ccu``  104     Every reset edge loads cycle 3's request flag from the head,
+                             which is empty from the second reset edge on, so the request
+                             in cycle 3 is invalid at the end of any reset of two or more
+                             cycles whatever ``c3_taken`` holds. The bank's reset is the
+                             core domain's ready flag, which stays low until the flush
+                             acknowledgment has crossed to ``clk_noc`` and back, so it
+                             never lasts one cycle. In the one reset cycle that differs,
+                             cycle 3 only reads the tag SRAM, and nothing uses the data.
+   ``ccu_bank``      11      Row 3's enable and data come from bank registers alone, so
+                             the row loads the same value half a cycle early. It is read
+                             for the SRAM write of row 3 and for the answer of a load of
+                             row 3, and neither falls in a cycle that loads it.
+   ``ccu_bank``      92      The extra tag read comes only in a cycle with no request at
+                             the pins, none held, none in cycle 3 and no tag write or row
+                             reader read. In the next cycle cycle 3 holds no request, the
+                             row reader captures no tag, and the row queue lands no item
+                             whose tag comes from the SRAM, so no decision uses the data.
+   ``ccu_drain``     28      After reset the store is empty and an entry of the flop
+                             array is read only as the item after the staged head, while
+                             the store holds two or more items. Both were written after
+                             the reset, so no entry from before it is read. The staging
+                             store case backs 128 flits up against 16 tracker entries and
+                             64 staging places, so the store is full when its reset
+                             comes.
+   ``ccu_drain``     103     The extra read comes only when the store is empty, or when
+                             its loaded head leaves as its last item. The write is the
+                             same in those cycles, and in the next cycle the staged head
+                             is not loaded, so the decision does not use the read data.
+   ================  ======  ============================================================
+
+By the top-level bench alone the drain engine's mutants reach 25 of 30,
+short of the 26 that a release counts without the extra bench (the note
+of the drain engine's check in run V1).
 
 The coverage check of each level (``signoff run signoff/NAME.toml --only
-coverage``) gave the figures below, over all runs of the benches that
-count for the level. Nothing is left uncovered, and no code is excluded.
+bench,coverage``, run V1) gave the figures
+below, over all runs of the benches that count for the level. Nothing is
+left uncovered, and no code is excluded.
 
 .. table:: Line and branch coverage
 

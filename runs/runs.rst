@@ -39,3 +39,16 @@ its ``clk_noc`` figures are in the records.
    T8     top             global route     see record      see record      +4.6        2,303     --   7,287        top_T8.rst
    T9     top             global route     -83.5           -10.37          +2.5        0         --   see record   top_T8.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
+
+Runs of the function checks alone are listed below. They judge the RTL,
+not a layout.
+
+.. table:: Function check runs
+
+   =====  ==================================================  ==============================================
+   Run    Checks                                              Result
+   =====  ==================================================  ==============================================
+   V1     ``signoff run signoff/NAME.toml --only mutants``    mutants 29 of 30 and 19 of 20 at every level;
+          and ``--only bench,coverage``, every level, after   every bench run passes; 100% of lines and
+          the response backlog and staging store cases        branches (the verification document, 9)
+   =====  ==================================================  ==============================================

@@ -893,6 +893,50 @@ module ccu_tb;
   // Cache bank cases
   // ====================================================================
 
+  // Misses of core 0 in three banks are answered together, each followed
+  // by a held load of its set and a hit, while core 0 streams hits into the
+  // fourth bank. That bank's responses wait behind the other three at the
+  // core's round robin, so its response queue fills and stays full while
+  // its pipeline holds and the data SRAM idles.
+  task automatic response_backlog();
+    command      item;
+    command      stream [$];
+    logic [22:0] tag;
+    logic [22:0] missed;
+    int          victim;
+    int          set;
+    longint      slowest;
+    tag     = fresh_tag();
+    slowest = 0;
+    for (int bank = 0; bank < 4; bank++)
+      preload(1, tag, 0, 8, bank);
+    for (int variant = 0; variant < 8; variant++) begin
+      victim = variant % 4;
+      missed = fresh_tag();
+      set    = 16 + variant;
+      hold_fills = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        if (bank != victim) begin
+          item = load(0, make_address(missed, set, bank, 0));
+          item = load(0, make_address(missed, set, bank, 1));
+          item = load(0, make_address(tag, int'(random_below(8)), bank, 2));
+        end
+      for (int bank = 0; bank < 4; bank++)
+        if (bank != victim)
+          wait_fill_request(make_address(missed, set, bank, 0), 1);
+      stream.delete();
+      for (int index = 0; index < 60; index++)
+        stream.push_back(load(0, make_address(tag, index % 8, victim, (index / 8) % 4)));
+      cycles(5 + 2 * variant);
+      hold_fills = 1'b0;
+      wait_idle();
+      foreach (stream[index])
+        if (stream[index].answered && stream[index].answer_cycle - stream[index].accept_cycle > slowest)
+          slowest = stream[index].answer_cycle - stream[index].accept_cycle;
+    end
+    $display("NOTE  hits behind a response backlog answered after %0d cycles at most", slowest);
+  endtask
+
   task automatic test_cache();
     command      item;
     command      first;
@@ -1048,6 +1092,9 @@ module ccu_tb;
       wait_idle();
     end
     random_ids[0] = 1'b0;
+
+    // Responses of one core from four banks at once
+    response_backlog();
 
     // A fill and a buffered partial store both wait for the data SRAM port
     // while two cores keep the bank busy with hits. The fill arrives at a
@@ -1881,8 +1928,45 @@ module ccu_tb;
     wait_idle();
   endtask
 
+  // A release backs up into the staging store with acknowledgments held,
+  // and a reset of either domain meets it there. The reset loses the
+  // cache, so nothing staged before it may leave afterwards, and a later
+  // release finds nothing to write.
+  task automatic reset_with_staging(bit noc);
+    command      item;
+    logic [22:0] tag;
+    int          previous;
+    tag = fresh_tag();
+    for (int set = 0; set < 16; set++)
+      for (int bank = 0; bank < 4; bank++)
+        item = dirty_line(bank, tag, set, bank);
+    wait_idle();
+    previous  = writes_seen;
+    hold_acks = 1'b1;
+    item = fence(0, OP_RELEASE);
+    wait_writes_settle(200);
+    if (writes_seen - previous != TRACKER_ENTRIES)
+      fail($sformatf("%0d writes issued with acknowledgments held, expected the tracker's %0d",
+                     writes_seen - previous, TRACKER_ENTRIES));
+
+    #(real'(random_below(1000)) * core_period / 1000.0);
+    pulse_reset(!noc, noc, 30.0 + real'(random_below(20)));
+    wait_ports_ready();
+    cycles(100);
+    hold_acks = 1'b0;
+    wait_idle();
+    release_all(1);
+    wait_idle();
+    if (writes_seen - previous != TRACKER_ENTRIES)
+      fail($sformatf("%0d writes sent after a %s reset that met a backed-up release, expected none",
+                     writes_seen - previous - TRACKER_ENTRIES, noc ? "link" : "core"));
+    check_receive_credits();
+    credit_probe(1);
+  endtask
+
   task automatic test_reset_core();
     reset_rounds(1'b0);
+    reset_with_staging(1'b0);
     release_after_reset();
     $display("NOTE  %0d answers to requests from before a core reset arrived after it", answers_after_core_reset);
     if (answers_after_core_reset == 0)
@@ -1957,6 +2041,7 @@ module ccu_tb;
 
   task automatic test_reset_noc();
     reset_rounds(1'b1);
+    reset_with_staging(1'b1);
     link_reset_stale_fill();
     release_after_link_reset();
     $display("NOTE  %0d answers to requests from before a link reset discarded by the router", stale_discarded);
