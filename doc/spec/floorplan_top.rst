@@ -278,30 +278,38 @@ included.
 the trees of the top's own registers in the corner square. The five
 partitions' clock pins are taken off ``clk_core`` while it does so and
 are then fed by a trunk of their own. One BUFx12 beside the clock pin
-drives it, and it is buffered along its length like any long clock net.
-A partition's registers are clocked at its pin's arrival plus its own
-insertion delay, which its timing view gives as the middle of its
-minimum and maximum clock tree paths (9.7). BUFx4 stages, about 45 ps
+drives it, and it is buffered in spans of at most 60 um, so that its
+delay lies in its buffers and global route finds what placement
+estimated. A partition's registers are clocked at its pin's arrival plus
+its own insertion delay, which its timing view gives as the middle of
+its minimum and maximum clock tree paths (9.7). BUFx4 stages, 23 to 36 ps
 each, go in at the pins of the nearer partitions until their registers
-meet the farthest's to within half a stage, and then delay goes in at
-the root of whichever side is earlier, the partitions' trunk or the
-top's registers.
+meet the farthest's to within half a stage, and the top's registers are
+then delayed to 40 ps after the partitions'. Two more rounds even out
+what the first round's stages moved.
+
+The 40 ps are useful skew for the bank responses. A partition's launch
+and a top register's capture share no clock path below the port, so the
+5% early and late derates act on both whole latencies, about 65 ps at
+SS for a latency near 500 ps (run T10's record). Paths into the
+partitions had 112 ps of setup to give at global route.
 
 Left to the tree builder, the partitions' pins were macro sinks and the
 top's registers were delayed to between 765 and 880 ps to meet them,
 with 112 ps of spread among the top's own registers and up to 160 ps
 between the top's registers and the partitions' (run T6). The designed
-trunk gave the figures below, at SS with placement parasitics (run T7).
+trunk gave the figures below, at SS with placement parasitics, first
+balanced (run T7) and then with the short spans and the skew (run T10).
 
-.. table:: Clock arrival at the top, SS (run T7)
+.. table:: Clock arrival at the top, SS
 
-   ==============================  ==========================
-   Sinks                           Arrival
-   ==============================  ==========================
-   top ``clk_core`` registers      531 ps mean, 508 to 558 ps
-   partitions' registers           542 to 577 ps
-   top ``clk_noc`` registers       277 ps mean, 256 to 288 ps
-   ==============================  ==========================
+   ==============================  ==========================  ==========================
+   Sinks                           Run T7                      Run T10
+   ==============================  ==========================  ==========================
+   top ``clk_core`` registers      531 ps mean, 508 to 558 ps  653 ps mean
+   partitions' registers           542 to 577 ps               612 to 630 ps
+   top ``clk_noc`` registers       277 ps mean, 256 to 288 ps  not measured
+   ==============================  ==========================  ==========================
 
 After the tree, the top's scan chains are taken leaf by leaf (10.8),
 which cut the hold buffers from 8,592 to 2,018.

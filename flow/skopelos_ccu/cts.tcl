@@ -51,7 +51,13 @@ source flow/common/restitch.tcl
 # ----------------------------------------------------------------------
 
 # One buffer beside the clock pin drives a trunk to the five partitions'
-# pins, buffered along its length like any long clock net
+# pins, buffered along its length like any long clock net. With the
+# repair's own wire length the trunk's buffers stood up to 150 um apart;
+# at global route the last span reached u_bank0's pin with 365 ps of slew
+# at SS and 68 ps later than the placement estimate that the balance
+# below had used, which left bank responses 64.5 ps short of setup at the
+# top's registers (run T9). Spans of at most 60 um keep the trunk's delay
+# in its buffers.
 set port_net [[$block findBTerm clk_core] getNet]
 set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_core_trunk_root]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
@@ -67,7 +73,7 @@ foreach pin $partition_pins {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
 
@@ -78,9 +84,9 @@ estimate_parasitics -placement
 # A partition's registers are clocked at its pin's arrival plus its own
 # mean insertion delay, the middle of the view's min and max clock tree
 # paths. The nearer partitions get delay buffers at their pins until
-# their registers meet the farthest's, and then the top's registers and
-# the partitions are brought together by delay at the root of whichever
-# is earlier.
+# their registers meet the farthest's, and the top's registers are then
+# delayed to top_skew after them. Two more rounds even out what the
+# first one's buffers moved.
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -110,8 +116,9 @@ proc top_arrival {} {
 }
 
 # Adds buffers ahead of one load pin until its arrival has grown by the
-# given delay, to within half a buffer (a BUFx4 there adds about 45 ps). Each buffer goes in by odb, since
-# insert_buffer stops on this hierarchical netlist.
+# given delay, to within half of the last buffer's step (a BUFx4 there
+# adds 23 to 30 ps). Each buffer goes in by odb, since insert_buffer
+# stops on this hierarchical netlist.
 proc delay_pin {pin_name delay} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -120,8 +127,10 @@ proc delay_pin {pin_name delay} {
               findITerm [string range $pin_name [expr {$split + 1}] end]]
   lassign [$term getAvgXY] found x y
   set start [arrival $pin_name]
+  set step 26.0
   set count 0
-  while {[arrival $pin_name] - $start < $delay - 23.0 && $count < 40} {
+  while {[arrival $pin_name] - $start < $delay - $step / 2.0 && $count < 40} {
+    set before [arrival $pin_name]
     set name clk_core_delay_[incr ::delay_count]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
@@ -133,12 +142,22 @@ proc delay_pin {pin_name delay} {
     $term connect $net
     [$buffer findITerm Y] connect $net
     estimate_parasitics -placement
+    set step [expr {max(10.0, [arrival $pin_name] - $before)}]
     incr count
   }
   utl::report [format "%s: %d buffers, %.1f ps later (wanted %.1f ps)" \
     $pin_name $count [expr {[arrival $pin_name] - $start}] $delay]
 }
 set ::delay_count 0
+
+# The top's roots are every load of the clock port but the trunk's
+proc delay_top {delay} {
+  foreach term [$::port_net getITerms] {
+    if {[$term getInst] ne $::trunk_root} {
+      delay_pin [[$term getInst] getName]/[[$term getMTerm] getName] $delay
+    }
+  }
+}
 
 set top_registers {}
 foreach inst [$block getInsts] {
@@ -150,33 +169,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Partitions among themselves
-set latest 0.0
-foreach pin $partition_pins {
-  set latest [expr {max($latest, [partition_arrival $pin])}]
-}
-foreach pin $partition_pins {
-  set name [[$pin getInst] getName]/clk_core
-  delay_pin $name [expr {$latest - [partition_arrival $pin]}]
-}
+# The top's registers are clocked 40 ps after the partitions' as useful
+# skew. With no common clock path between a partition's launch and a
+# top capture, the 5% early and late derates cost 65 ps on the bank
+# responses that cross the crossbar's arbiters (run T9), while paths into
+# the partitions kept 112 ps of setup there.
+set top_skew 40.0
 
-# Partitions against the top's registers
-set partitions_at [partition_arrival [lindex $partition_pins 0]]
-set top_at [top_arrival]
-utl::report [format "partition registers at %.1f ps, top registers at %.1f ps" $partitions_at $top_at]
-if {$partitions_at > $top_at} {
-  foreach term [$port_net getITerms] {
-    if {[$term getInst] ne $trunk_root} {
-      delay_pin [[$term getInst] getName]/[[$term getMTerm] getName] [expr {$partitions_at - $top_at}]
+for {set round 1} {$round <= 3} {incr round} {
+  set latest [expr {[top_arrival] - $top_skew}]
+  foreach pin $partition_pins {
+    set latest [expr {max($latest, [partition_arrival $pin])}]
+  }
+  foreach pin $partition_pins {
+    set late [expr {$latest - [partition_arrival $pin]}]
+    if {$late > 12.0} {
+      delay_pin [[$pin getInst] getName]/clk_core $late
     }
   }
-} else {
-  delay_pin clk_core_trunk_root/A [expr {$top_at - $partitions_at}]
+  set late [expr {$latest + $top_skew - [top_arrival]}]
+  if {$late > 12.0} {
+    delay_top $late
+  }
+  foreach pin $partition_pins {
+    utl::report [format "round %d: %s registers at %.1f ps" $round [[$pin getInst] getName] [partition_arrival $pin]]
+  }
+  utl::report [format "round %d: top registers at %.1f ps" $round [top_arrival]]
 }
-foreach pin $partition_pins {
-  utl::report [format "%s registers at %.1f ps" [[$pin getInst] getName] [partition_arrival $pin]]
-}
-utl::report [format "top registers at %.1f ps" [top_arrival]]
 
 detailed_placement
 

@@ -1,0 +1,101 @@
+.. ======================================================================
+.. top_T10.rst             Run T10, the top's trunk and route
+.. ======================================================================
+
+Run T10: the top's trunk, useful skew and detailed route
+========================================================
+
+Run T10 starts from T8's placement (the RTL freeze netlist, commit
+81ec356) and builds the clock trees and global route again with a new
+partition trunk and balance (the specification, section 10.7), then
+routes the top in detail. Tree, global and detailed route read the
+early views of the partitions, and the analyses below read the routed
+views of runs R3 and R4 as well.
+
+1 Cause: the trunk and the derates
+----------------------------------
+
+A session of its own on T9's global-route database with the routed
+views put the worst ``clk_core`` path at -64.5 ps (-83.5 ps with the
+early views). It starts at ``u_bank0``'s ``rsp_valid`` and ends at the
+skid register of bank 2's response head. Two causes show in the path::
+
+   wire13454/Y (BUFx24_ASAP7_75t_L)            59.2  254.1
+   u_bank0/clk_core (ccu_bank)        365.2   121.3  375.4
+   u_bank0/rsp_valid (ccu_bank)                427.8  803.1
+   ...
+   u_response_crossbar/g_bank[2].head[126]$_DFF_P_/CLK    1710.2
+   clock uncertainty                           -35.0 1675.2
+   slack (VIOLATED)                                   -64.5
+
+The trunk's buffers stood up to 150 um apart, and its last span reached
+``u_bank0``'s clock pin with 365 ps of slew at SS and 68 ps later than
+the placement estimate with which the tree had been balanced. Second,
+the launch at a partition and the capture at a top register share no
+clock path below the port, so the 5% early and late derates act on
+both whole latencies. The capture register's clock arrived at 525.2 ps
+late and 460.2 ps early, so the derates alone cost 65 ps there. Paths
+into the partitions kept 112 ps of setup at SS, and every hold path from
+a partition at least 14.3 ps at FF.
+
+2 Fix
+-----
+
+The trunk is now buffered in spans of at most 60 um, which put 17
+buffers on it, and the top's registers are clocked 40 ps after the
+partitions' as useful skew. Delay stages are added until each is within
+half of the last stage's step, in three rounds. The rounds ended with
+the partitions' registers at 611.9 to 630.2 ps and the top's at 652.9 ps
+(placement parasitics, SS), 23 to 41 ps apart::
+
+   round 3: u_bank0 registers at 623.5 ps
+   round 3: u_bank1 registers at 630.0 ps
+   round 3: u_bank2 registers at 616.4 ps
+   round 3: u_bank3 registers at 630.2 ps
+   round 3: u_drain registers at 611.9 ps
+   round 3: top registers at 652.9 ps
+
+Repair after the tree left setup at +6.3 ps and hold at +4.8 ps (FF)
+with 2,805 hold buffers (T8: 2,638).
+
+3 Global route
+--------------
+
+Global route converged with no overflow on any layer, 1,229,607 um of
+wire, in 26 min at twelve threads::
+
+   Total          5961505       1923275           32.26%             0 /  0 /  0
+
+Repair on its wires then read the early views and stopped at -81.1 ps
+of setup (SS), with 358 more hold buffers and hold at +0.9 ps (FF).
+Against the routed views, a session of its own gave::
+
+   slow max from_part worst -69.2  u_bank0/rsp_valid -> u_port2/rsp_data[109]$_DFF_P_/D
+   slow max to_part worst 14.1  u_link_reset/core_rst_n$_SDFFE_PN0P_/QN -> u_bank0/rst_core_n
+   slow min from_part worst -22.7  u_drain/tx_data[2] -> u_noc_tx/entry[2123]$_DFF_P_/D
+   fast min from_part worst -10.4  u_drain/tx_addr[21] -> u_noc_tx/entry[1497]$_DFF_P_/D
+
+The new trunk arrives on time, but the fix did not close the path.
+Round 2 added 53.5 ps at ``u_bank0``'s pin, so every latency grew by
+about 80 ps and the derates with it, and the bank responses now miss at
+the port units' response registers (the skid buffers are bypassed when
+empty). On those paths the response arbiter's grant drives 41 loads over
+a wire of 133 ps and 401 ps of slew. The hold misses from the drain
+engine come from the difference between its early and routed views,
+which the repair could not see.
+
+.. table:: Run T10 against T9, global route, SS setup and hold
+
+   ======================================  ==============  ==============
+   Figure                                  T9              T10
+   ======================================  ==============  ==============
+   slew at ``u_bank0``'s clock pin         365.2 ps        33.5 ps
+   setup, early views                      -83.5 ps        -81.1 ps
+   setup, routed views                     -64.5 ps        -69.2 ps
+   hold from the partitions, routed, FF    +14.3 ps        -10.4 ps
+   wire                                    1,208,777 um    1,229,607 um
+   ======================================  ==============  ==============
+
+The top was routed in detail from this database, so that it has a
+routed database, GDS and sign-off run, with its misses left to the ECO
+stage and to the next run.
