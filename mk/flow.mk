@@ -106,7 +106,8 @@ $(BUILD)/%/9_route.odb: $(BUILD)/%/8_grt.odb $(BUILD)/stamps/%.route.sha
 	$(call stage,$*,route,CORNERS="slow fast")
 
 # ECO on the routed database: threshold-voltage swaps on extracted
-# parasitics, with no wire changed
+# parasitics, then buffers and a route of their nets where a slew or
+# capacitance miss remains
 $(BUILD)/%/9_route.spef: $(BUILD)/%/9_route.odb $(BUILD)/stamps/%.extract.sha
 	$(call stage,$*,extract)
 

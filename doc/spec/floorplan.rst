@@ -285,12 +285,21 @@ margin, since its request inputs are captured by registers clocked
 about 60 ps ahead of the mean, where hold buffers cost setup (run R3).
 
 The routed database is extracted in a stage of its own, and the ECO
-stage then repairs the last misses without changing a wire: a cell on a
+stage then repairs the last misses, first without changing a wire: a cell on a
 path that misses setup takes its SLVT twin where its output keeps 15 ps
 of hold, the driver of a net over the slew limit takes its SLVT twin,
 and a cell on a path that misses hold takes its RVT twin where its
 output keeps 40 ps of setup. Twins of another threshold voltage have the
 same outline and pins. In run R3 the bank took 58 SLVT cells (0.22% of
 its cells, against the 32% limit) and went from -20.7 ps to +6.2 ps of
-setup; the drain engine needed none (run R4). A repair that needs a new
-buffer, such as the bank's slow response-queue net, is beyond this stage.
+setup; the drain engine needed none (run R4).
+
+A net that still misses its slew or capacitance limit after the swaps
+has its loads split by location into two or three groups of about 20,
+and each group but the one nearest the driver is moved behind a new
+BUFx4 at its centre. Only the new buffers are placed, and only the nets
+whose pins changed are routed again. The clock nets' non-default rules
+are lifted during that route and put back after it, because with them in
+place the router took every clock net up again. The bank's
+response-queue net (56 loads, 337 ps at FF after routing) was split so
+into three, and its worst load then had 42.5 ps (run R5).

@@ -1,15 +1,20 @@
 # ======================================================================
-# eco.tcl                  Timing repair on the routed database by Vt swap
+# eco.tcl                  Timing repair on the routed database
 # ======================================================================
 
 # The last setup, hold and slew misses of a routed level are repaired by
 # giving cells on the failing paths their twin of another threshold
 # voltage: SLVT for setup and slew, RVT for hold. A twin has the same
-# outline and pins, so no wire changes and nothing is routed again. An
-# ECO that resized and buffered cells and routed the changed nets again
-# was tried first: its router found 415,120 and then 502,046 markers in
-# its first pass over the repaired bank (runs R2 and R3), and it was
-# dropped.
+# outline and pins, so no wire changes. An ECO that resized and buffered
+# cells and routed the changed nets again was tried first: its router
+# found 415,120 and then 502,046 markers in its first pass over the
+# repaired bank (runs R2 and R3), and it was dropped.
+#
+# A net still over its slew or capacitance limit after the swaps has its
+# loads split into clusters, each but the one nearest the driver behind
+# a new buffer. Only the buffers are placed, every other cell stays
+# locked, and only the nets whose pins changed are routed again. A level
+# with no such net keeps its wires as they are.
 
 source flow/common/kit.tcl
 source flow/$level/settings.tcl
@@ -132,14 +137,22 @@ proc swap_rounds {kind other guard suffix label flavour} {
 # Setup: SLVT on every failing path, round by round
 swap_rounds max min $hold_guard SL setup SLVT
 
-# Slew: the driver of every net over its limit to SLVT
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set text [utl::teeStringEnd]
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
-    continue
+# Pins over a limit, from the violator report
+proc missing_pins {args} {
+  utl::teeStringBegin
+  report_check_types {*}$args -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+      lappend pins $name
+    }
   }
+  return [lsort -unique $pins]
+}
+
+# Slew: the driver of every net over its limit to SLVT
+foreach pin_name [missing_pins -max_slew] {
   set net [get_nets -quiet -of_objects [get_pins $pin_name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [$block findInst [file dirname [get_full_name $driver]]]
@@ -154,6 +167,295 @@ foreach line [split $text \n] {
 swap_rounds min max $setup_guard R hold RVT
 
 utl::report "ECO: [dict get $swapped SL] cells to SLVT, [dict get $swapped R] cells to RVT"
+
+# ----------------------------------------------------------------------
+# Buffers on the nets that still miss
+# ----------------------------------------------------------------------
+
+# Buffer of a split, loads a buffer takes, and most parts of a net
+set split_buffer  BUFx4_ASAP7_75t_L
+set split_loads   20
+set split_parts   3
+
+set units [$block getDbUnitsPerMicron]
+
+# Centre of a pin
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+               [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_squared {a b} {
+  set dx [expr {double([lindex $a 0] - [lindex $b 0])}]
+  set dy [expr {double([lindex $a 1] - [lindex $b 1])}]
+  return [expr {$dx * $dx + $dy * $dy}]
+}
+
+# Index of the nearest centre
+proc nearest {point centres} {
+  set best 0
+  set best_distance 1e300
+  set index 0
+  foreach centre $centres {
+    set distance [distance_squared $point $centre]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Clusters of points by k-means, seeded with the points farthest from the
+# origin and from each other: the members' indices and the centres
+proc clusters {points count origin} {
+  set anchors [list $origin]
+  set centres {}
+  while {[llength $centres] < $count} {
+    set far_distance -1
+    foreach point $points {
+      set distance [distance_squared $point [lindex $anchors [nearest $point $anchors]]]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far $point
+      }
+    }
+    lappend centres $far
+    lappend anchors $far
+  }
+
+  set groups {}
+  for {set round 0} {$round < 50} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      set group [nearest $point $centres]
+      lset members $group [linsert [lindex $members $group] end $index]
+      incr index
+    }
+    if {$members eq $groups} {
+      break
+    }
+    set groups $members
+    set moved {}
+    foreach group $groups centre $centres {
+      if {![llength $group]} {
+        lappend moved $centre
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach index $group {
+        set x [expr {$x + [lindex $points $index 0]}]
+        set y [expr {$y + [lindex $points $index 1]}]
+      }
+      set size [llength $group]
+      lappend moved [list [expr {round($x / $size)}] [expr {round($y / $size)}]]
+    }
+    set centres $moved
+  }
+  return [list $groups $centres]
+}
+
+# The cluster of loads nearest the driver stays on the net, and each
+# other cluster moves behind a buffer at its centre. Returns the nets
+# whose pins changed.
+proc split_net {net} {
+  set driver NULL
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      set driver $term
+    }
+  }
+  set parts [expr {($::split_loads + [llength $loads] - 1) / $::split_loads}]
+  set count [expr {min($::split_parts, max(2, $parts))}]
+  if {$driver eq "NULL" || [llength $loads] < $count} {
+    utl::warn FLW 1 "ECO split: [$net getName] has too few loads or no driver, left as it is"
+    return {}
+  }
+
+  set points [lmap term $loads {term_centre $term}]
+  lassign [clusters $points $count [term_centre $driver]] groups centres
+  set stay [nearest [term_centre $driver] $centres]
+
+  set changed [list $net]
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index != $stay && [llength $group]} {
+      set pins [lmap member $group {
+        set term [lindex $loads $member]
+        string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+      }]
+      set location [lmap coordinate $centre {expr {double($coordinate) / $::units}}]
+      set buffer [insert_buffer -buffer_cell $::split_buffer -load_pins $pins \
+                    -location $location -buffer_name eco_split -net_name eco_split]
+      set inst [$::block findInst [get_full_name $buffer]]
+      dict set ::split_buffers [$inst getName] $inst
+      lappend changed [[$inst findITerm Y] getNet]
+      utl::report "ECO split: [$net getName], [llength $group] loads to [$inst getName]\
+        at ([join [lmap coordinate $location {format %.2f $coordinate}] {, }])"
+    }
+    incr index
+  }
+  return $changed
+}
+
+# Nets of the pins over their limits, clock nets aside
+set split_nets [dict create]
+foreach pin_name [missing_pins -max_slew -max_capacitance] {
+  set term [$block findITerm $pin_name]
+  if {$term eq "NULL"} {
+    set term [$block findBTerm $pin_name]
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set net [$term getNet]
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set split_nets [$net getName] $net
+  }
+}
+
+set split_buffers [dict create]
+set rerouted      [dict create]
+if {[dict size $split_nets]} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  global_route -start_incremental
+
+  dict for {name net} $split_nets {
+    foreach changed [split_net $net] {
+      dict set rerouted [$changed getName] $changed
+    }
+  }
+
+  # Placement of the new buffers alone: every other cell is locked, so
+  # that no wire of an untouched net loses its pin
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"
+        && ![dict exists $split_buffers [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of the changed nets
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # With the clock tree's non-default rules (double spacing) in place the
+  # router routes every such net again from the database: all 76 in the
+  # bank, with 112 spacing markers against the rails in its first pass.
+  # The rules are lifted for the route and put back after it, and the
+  # clock wires keep their shapes.
+  set rules [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # The router can stop on a pin with no access point (DRT-1231) on a net
+  # that was not touched. A scan flop's SE pin has a long M2 shape, which
+  # its net's wire may meet at the end away from the access point; a
+  # worker whose box cuts the pin between the two stops. The wires of
+  # such nets are destroyed and the route is run again. The markers that
+  # the stopped pass had found stay in the router's count to the end,
+  # though no wire holds them.
+  set route_tries 3
+  set stale       0
+  file delete $build/reports/9_eco_drc.rpt
+  for {set try 1} {$try <= $route_tries} {incr try} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $build/reports/9_eco_drc.rpt \
+        -output_maze $build/reports/9_eco_maze.log \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    utl::report "ECO route $try: [expr {[clock seconds] - $start}] s"
+    if {!$failed} {
+      break
+    }
+    set found [regexp -all -inline {with (\d+) violations} $text]
+    if {[llength $found]} {
+      incr stale [lindex $found end]
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $blocked] || $try == $route_tries} {
+      error "the ECO route failed: $message"
+    }
+    foreach {match pin_name} $blocked {
+      set term [$block findITerm $pin_name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "the ECO route found no access point on $pin_name, which is on no net"
+      }
+      set net [$term getNet]
+      utl::report "ECO route $try: no access point on $pin_name, [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
+
+  set file [open $build/reports/9_eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+  utl::report "ECO: [dict size $split_buffers] buffers on [dict size $split_nets] nets,\
+    [dict size $rerouted] nets routed again, $markers router markers, $stale of them\
+    from a stopped pass"
+  if {$markers > $stale} {
+    utl::warn FLW 2 "the ECO route leaves [expr {$markers - $stale}] DRC markers"
+  }
+
+  # Clock rules back
+  dict for {name entry} $rules {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+
+  # Estimated parasitics on the new wires, extracted ones elsewhere
+  source $kit/setRC.tcl
+  dict for {name net} $rerouted {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+if {![design_is_routed]} {
+  error "the ECO leaves nets open"
+}
+check_antennas -report_file $build/reports/9_eco_antennas.rpt
+
 report_stage $build/reports/9_eco.rpt
 
 global_connect
