@@ -10,7 +10,8 @@ reached. Timing is setup at SS, 0.63 V, 100 C and hold at FF, with 5%
 OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
-R1 and R2, and by ``signoff run`` on the final databases for R3 and R4.
+R1 and R2, and by ``signoff run`` on the final databases for R3 to R5
+and T10.
 Overflow is that of the global route, and DRC the detailed router's
 violations at its end. Area is the standard-cell area without taps,
 fill, SRAMs or partitions. The top's WNS is that of ``clk_core``, and
@@ -38,6 +39,8 @@ its ``clk_noc`` figures are in the records.
    R4     ``ccu_drain``   GDS, sign-off    +17.9           0               +3.3        0         0    4,559        route_R3_R4.rst
    T8     top             global route     see record      see record      +4.6        2,303     --   7,287        top_T8.rst
    T9     top             global route     -83.5           -10.37          +2.5        0         --   see record   top_T8.rst
+   R5     ``ccu_bank``    GDS, sign-off    +6.1            0               +3.7        0         0    3,701        bank_R5.rst
+   T10    top             see record       see record      see record      see record  0         1    see record   top_T10.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

@@ -1,18 +1,18 @@
 name,figure,value
 ccu_bank,bench_drain_flit_permille,1001
 ccu_bank,bench_load_hit_cycles,6
-ccu_bank,cell_area_um2,3701.22
+ccu_bank,cell_area_um2,3701.42
 ccu_bank,core_area_um2,9451.11
 ccu_bank,die_area_um2,10081.9
 ccu_bank,excepted_endpoints,0
 ccu_bank,exceptions,4
-ccu_bank,hold_slack_ns,0.003654
+ccu_bank,hold_slack_ns,0.003678
 ccu_bank,period_ns,1.25
-ccu_bank,power_mw,17.377
-ccu_bank,setup_slack_ns,0.006177
+ccu_bank,power_mw,17.3771
+ccu_bank,setup_slack_ns,0.00608
 ccu_bank,synth_cells,25120
 ccu_bank,timed_endpoints,17232
-ccu_bank,wire_length_um,219016
+ccu_bank,wire_length_um,219031
 ccu_drain,bench_drain_flit_permille,1001
 ccu_drain,bench_load_hit_cycles,6
 ccu_drain,cell_area_um2,4558.64

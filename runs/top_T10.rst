@@ -99,3 +99,42 @@ which the repair could not see.
 The top was routed in detail from this database, so that it has a
 routed database, GDS and sign-off run, with its misses left to the ECO
 stage and to the next run.
+
+4 Detailed route
+----------------
+
+Detailed route took 1 h 37 min at twelve threads and peaked at 31.4 GB.
+Its markers fell from 30,813 after the first pass to 6,753, 5,325, 448
+and 64, and from the sixteenth pass on it held one to fifteen, all
+against partitions' obstructions, until it stopped at pass 64 with
+one::
+
+   violation type: Short
+      srcs: obstruction:  net:net9705
+      bbox = (25.2360, 166.4640) - (25.2590, 166.4960) on Layer M6
+
+The earlier ones lay on M6 along ``u_drain``'s west edge (x 25.2 to
+25.5 um) and at the partitions' corners at the notch, where
+``u_drain`` and ``u_bank2`` meet it. Wire came to 1,107,672 um and
+699,878 vias.
+
+5 ECO and final stage
+---------------------
+
+With the routed views and the extraction, the ECO stage found setup at
+-168.3 ps (SS) and hold at -12.2 ps (SS) and -5.5 ps (FF). The swaps
+gave 1,583 cells SLVT (3.50% of the top's cells) and 6 cells RVT::
+
+   ECO setup round 1: 1383 cells to SLVT, worst setup -77.8 ps
+   ECO setup round 2: 12 cells to SLVT, worst setup -54.4 ps
+   ECO setup round 3: 1 cells to SLVT, worst setup -48.5 ps
+   ECO hold round 1: 6 cells to RVT, worst hold -12.2 ps
+
+46 nets were still over a slew or capacitance limit, among them the
+response arbiter's grant to 41 loads (527 ps). Most of the others have
+one load at the end of a long wire, which a split cannot help. The
+stage's route of the two split nets of the grant stopped after 12 min
+on an untouched scan pin (DRT-1231) and opened its next pass with 2,474
+markers, so it was stopped, and the top's settings keep its wires as
+routed (``eco_reroute``). The final stage then gave -48.5 ps of setup
+(SS, TNS -0.49 ns) and -12.2 ps and -3.0 ps of hold (SS, FF).

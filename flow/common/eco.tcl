@@ -328,7 +328,14 @@ foreach pin_name [missing_pins -max_slew -max_capacitance] {
 
 set split_buffers [dict create]
 set rerouted      [dict create]
-if {[dict size $split_nets]} {
+# A level's settings may keep its wires as routed (eco_reroute 0)
+if {![info exists eco_reroute]} {
+  set eco_reroute 1
+}
+if {[dict size $split_nets] && !$eco_reroute} {
+  utl::warn FLW 3 "ECO: [dict size $split_nets] nets over a slew or capacitance limit left as routed"
+}
+if {[dict size $split_nets] && $eco_reroute} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
 

@@ -5,6 +5,11 @@
 set top_layer     M7
 set supply_layer  M7
 
+# The ECO keeps the top's wires as routed. Its route of two split nets
+# ran 12 min into a stop on an untouched scan pin, and the next pass
+# opened with 2,474 markers (run T10).
+set eco_reroute   0
+
 # The wide M6 and M7 carry the arms' long wires and keep a tenth for
 # detours. With a quarter, the first global route of the clock-tree
 # database ran past 15 rounds of overflow repair (run T7).

@@ -18,14 +18,14 @@ around the matrix engine's notch.
 ![Top level after placement](runs/img/skopelos_ccu_place.png)
 
 **The design is not signed off.** Both partitions are routed to GDS
-from a clean build (runs R3 and R4) and have had a whole `signoff run`
-in both modes: `ccu_bank` fails only the slew limit on one net, and
-`ccu_drain` passes: SIGNOFF PASS (run R4). The top is placed and has its clock trees
-(run T8) and its global route (run T9, no overflow, setup missed by
-83.5 ps), but no detailed route, GDS or routed sign-off yet; its
-whole `signoff run` judged the function checks and its size only, and
-reads SIGNOFF OPEN: every other check waits for a final database and
-stands in `signoff/pending`.
+and pass a whole `signoff run` in both modes: `ccu_bank` SIGNOFF PASS
+(run R5, after the ECO stage buffered its slow response-queue net) and
+`ccu_drain` SIGNOFF PASS (run R4). The top is routed to GDS (run T10)
+with the routed partitions inside it and has had its whole
+`signoff run`, which fails: it misses `clk_core` setup by 48.5 ps and
+hold by up to 12.2 ps, breaks the slew limit on 70 pins, keeps one
+router short, and has open structure, crossing, macro-view and
+equivalence items. Each stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 81ec356: every level was taken
 from that RTL through its clock trees and global route, and the
@@ -33,39 +33,41 @@ partitions to GDS, in runs R3, R4 and T8. A later RTL change needs a
 reason from a report, a review or a failing test. Coverage is part of
 the checks that CI runs.
 
-Routed partitions (run R3 left, R4 right):
+Routed partitions (run R3 left, R4 right) and the routed top (run T10):
 
 ![ccu_bank routed](runs/img/ccu_bank_route.png)
 ![ccu_drain routed](runs/img/ccu_drain_route.png)
+![skopelos_ccu routed](runs/img/skopelos_ccu_route.png)
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
 [runs/](runs/runs.rst). Timing is at SS, 0.63 V, 100 C for setup and FF
 for hold, with 5% OCV and the specified uncertainty, on extracted
-parasitics where the level is routed. Partition figures are those of
-`signoff run` on the final databases built with the flow of commit 0e0bfd1.
+parasitics where the level is routed. Figures are those of
+`signoff run` on the final databases: R4 built with the flow of commit
+0e0bfd1, R5 and T10 with that of the commit that records them.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +6.2 ps, `ccu_drain` +17.9 ps; top -83.5 ps (TNS -10.4 ns) after global route against early views, on a bank response path along the west arm | R3, R4, T9 |
-| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +76.1 ps after global route against early views | T9 |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.7 ps, `ccu_drain` +3.3 ps (+18.9 ps at SS); top +2.5 ps after global route against early views | R3, R4, T9 |
-| SLVT share | at most 32% of cells | `ccu_bank` 0.22% (58 cells from the ECO), `ccu_drain` 0%; top LVT only | R3, R4 |
-| Utilization | bank 52%, drain engine 55% | 55.1% and 60.7% of the core after routing (cells and SRAMs, taps and fill aside); top 70.2% of the L after placement | R3, R4, T8 |
-| Channels between partitions | at most 12 um | 11.88 um largest (T7 floorplan, unchanged) | T7 |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation | R3, R4 |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.346%, `ccu_drain` 0.687%; top not analysed | R3, R4 |
-| Clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | `ccu_bank` 49.7 ps, `ccu_drain` 45.4 ps | R3, R4 |
-| Signal slew | 320 ps | `ccu_bank` 337 ps on 13 loads of one response-queue net (missed); `ccu_drain` within the limit | R3, R4 |
-| Port registers' clock about the mean | about 45 ps either side, as the port budgets assume (specification, section 9.5) | `ccu_bank` 39.9 ps, `ccu_drain` 48.4 ps | R3, R4 |
-| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R3 sign-off bench |
-| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R3 sign-off bench |
-| Mutants caught | 26 of 30 and 14 of 20 at each level | bank 28 and 19, drain 29 and 19, top 29 and 19 | R3, R4, T8 sign-off runs |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | R3, R4, T8 sign-off runs |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +6.1 ps, `ccu_drain` +17.9 ps; top -48.5 ps (32 endpoints, bank responses to the port units' response registers), missed | R5, R4, T10 |
+| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top met in func mode (the worst func miss is on `clk_core`) | T10 |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.7 ps, `ccu_drain` +3.3 ps (+18.9 ps at SS); top -3.0 ps at FF and -12.2 ps at SS from the drain engine's transmit data, and -432 ps at SS in shift mode on `rst_noc_n`, missed | R5, R4, T10 |
+| SLVT share | at most 32% of cells | `ccu_bank` 0.22%, `ccu_drain` 0%, top 3.50% (1,583 cells from the ECO) | R5, R4, T10 |
+| Utilization | bank 52%, drain engine 55% | 55.1% and 60.7% of the core after routing (cells and SRAMs, taps and fill aside); top 71.6% of the L after routing | R5, R4, T10 |
+| Channels between partitions | at most 12 um | 11.89 um largest | T10 |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | routed within them; partitions with no router violation, the top with one M6 short against `u_drain`'s obstruction | R5, R4, T10 |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.346%, `ccu_drain` 0.687%; top in its sign-off run, below | R5, R4, T10 |
+| Clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | `ccu_bank` 49.7 ps, `ccu_drain` 45.4 ps; top passes sign-off's clock check | R5, R4, T10 |
+| Signal slew | 320 ps | `ccu_bank` 319.7 ps worst, `ccu_drain` within the limit; top 70 pins over at SS, worst 509 ps (missed) | R5, R4, T10 |
+| Port registers' clock about the mean | about 45 ps either side, as the port budgets assume (specification, section 9.5) | `ccu_bank` 39.9 ps, `ccu_drain` 48.4 ps | R5, R4 |
+| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R5 sign-off bench |
+| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R5 sign-off bench |
+| Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level | V1 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | V1 |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench and `make ref-compare`, 81ec356 |
-| Size | about 117,000 cells | bank 25,120, drain 24,342, top 36,572 at synthesis (161,394 with four banks); `TRACKER_ENTRIES` = 16 | R3, R4, T8 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_drain` SIGNOFF PASS; `ccu_bank` SIGNOFF FAIL on the slew limit alone (26 groups pass); `skopelos_ccu` SIGNOFF OPEN (7 groups pass, the rest wait for its route); the functional ECO revision not started | R4, R3, T8 |
+| Size | about 117,000 cells | bank 25,120, drain 24,342, top 36,572 at synthesis (161,394 with four banks); `TRACKER_ENTRIES` = 16 | R5, R4, T10 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` and `ccu_drain` SIGNOFF PASS; `skopelos_ccu` fails (see `signoff/pending`); the functional ECO revision not started | R5, R4, T10 |
 
 ## Layout
 
@@ -131,34 +133,38 @@ does not measure; none of them replaces or repeats a check of
 What stands between the design and sign-off is listed with its reason
 in `signoff/pending`; the main items:
 
-- The top is routed globally with no overflow (run T9, after run T8's
-  2,303 overflow at the notch's corner was traced to the strips between
-  the partitions and the notch, now closed to global route), but it
-  misses setup on `clk_core` by 83.5 ps (TNS -10.4 ns) against the
-  early views, on response paths from the banks through the response
-  arbiter. It has no detailed route, final database, GDS, routed
-  sign-off, IR analysis or routed flat timing yet. Its own checks on
-  final databases (SLVT share, utilization, clocks, IR split, flat
-  timing, scan shift and four-state of the netlists) fail for that
-  reason.
+- The top (run T10) misses `clk_core` setup by 48.5 ps on bank
+  responses that reach the port units' response registers through the
+  response arbiter, whose grant drives 41 loads over a slow wire (the
+  slew misses). The derates act on the partitions' and the top's whole
+  clock latencies, which share no path below the port; 40 ps of useful
+  skew in the tree did not close it. Hold misses come from the
+  difference between the drain engine's early and routed views, which
+  the tree and global-route repair read and sign-off does not. The
+  ECO's buffer-and-route step was stopped on the top (its route opened
+  with 2,474 markers), so the top's settings keep its wires as routed.
+- The top's shift mode misses the reset synchronizers' timing from
+  `rst_noc_n` by over 400 ps; its structure, crossing, view and
+  equivalence items are open (see `signoff/pending`).
+- The kept build folder's dates were disturbed in this run: a stage of
+  the top's floorplan was started by `make` and stopped, and the top's
+  ECO, final stage and GDS were then run by the stage commands that
+  `make` uses. A clean `make` rebuilds every level from committed files.
 - The flow's stage reports gave the top's setup from the first path
   group (the crossings' max-delay group) until run T9; the top's setup
   figures of runs T6 to T8 are therefore not `clk_core`'s.
-- `ccu_bank` breaks the 320 ps slew limit on 13 loads of one net of the
-  response queue (337 ps after routing, run R3). The ECO stage swaps
-  threshold voltages only; the net needs a buffer and a route.
-- Mutants that survived the bank's sign-off run (R3), each still without
-  a test that kills it: 6 (reset term of the response queue's
-  `load_wait`), 11 (clock polarity inside a clock gate) and 92
-  (`u_pipe.tag_free` stuck at 0). Of the drain engine's run (R4): 28 (`!rst_core_n` stuck at 0 in
-  `u_stage.entry_enable`) and 103 (`staged & !loaded` stuck at 1 in
-  `u_stage.read`). Of the top's run (T8): 21 (bit 0 of the flit
-  register's `push_words` sum stuck at 1) and 104 (a bank pipe's reset
-  stuck at 1 in `c3_taken`). By reading the RTL, 92 and 103 only enable
-  an SRAM read in cycles where nothing uses its output, so no port trace
-  may tell them apart; that was reasoned, not proved. The others need
-  tests (reset while requests are in flight, a clock gate's polarity,
-  odd push masks).
+- Mutants that survive every level's check (run V1), each without a
+  test that kills it: bank 11 (clock polarity inside one MSHR row's
+  clock gate) and 92 (`u_pipe.tag_free` stuck at 0), drain engine 28
+  (`!rst_core_n` stuck at 0 in `u_stage.entry_enable`) and 103
+  (`staged & !loaded` stuck at 1 in `u_stage.read`), top 21 (bit 0 of
+  the flit register's `push_words` sum stuck at 1) and 104 (a bank
+  pipe's reset stuck at 1 in `c3_taken`). New bench cases (a response
+  backlog, a reset with a full staging store) caught bank mutant 6 and
+  left these. The verification document gives for each why no port
+  shows it; those reasons come from reading the RTL and are not proved.
+- The bank passes the signal slew limit by 0.3 ps (319.7 ps at FF on
+  a scan enable net, run R5).
 - Flat timing across the hierarchy has run only on the placed
   databases (run T8), where the partitions have no clock tree, so its
   figures are not a judgement of the design.
