@@ -40,7 +40,7 @@ its ``clk_noc`` figures are in the records.
    T8     top             global route     see record      see record      +4.6        2,303     --   7,287        top_T8.rst
    T9     top             global route     -83.5           -10.37          +2.5        0         --   see record   top_T8.rst
    R5     ``ccu_bank``    GDS, sign-off    +6.1            0               +3.7        0         0    3,701        bank_R5.rst
-   T10    top             see record       see record      see record      see record  0         1    see record   top_T10.rst
+   T10    top             GDS, sign-off    -48.5           -0.49           -3.0        0         1    8,469        top_T10.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

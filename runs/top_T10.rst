@@ -138,3 +138,61 @@ on an untouched scan pin (DRT-1231) and opened its next pass with 2,474
 markers, so it was stopped, and the top's settings keep its wires as
 routed (``eco_reroute``). The final stage then gave -48.5 ps of setup
 (SS, TNS -0.49 ns) and -12.2 ps and -3.0 ps of hold (SS, FF).
+
+6 Sign-off and own checks
+-------------------------
+
+``signoff run signoff/skopelos_ccu.toml --record`` read the final
+database, its GDS with the partitions' GDS inside, and the routed
+views, in both modes, in 43 min (the DRC deck on 313 of the die's 1,564
+windows took most of it)::
+
+   SIGNOFF FAIL skopelos_ccu (not signed off): 7 passed; failed: gatesim, placement, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, levels; open: equiv, rtl, structure, crossings, macros, routing, slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+The fifteen failed groups failed only on the pending list of run T9,
+whose rows no longer held ("nothing fails under the pending row"), and
+those rows were then removed. The open groups' main findings were::
+
+   fail setup/func/SS: -0.048496 ns (at least 0), u_bank0/rsp_valid to u_port2/rsp_data[109]$_DFF_P_/D; 32 of 28695 endpoints miss
+   fail hold/func/SS: -0.012215 ns (at least 0), u_drain/tx_data[236] to u_noc_tx/entry[2357]$_DFF_P_/D; 85 of 28692 endpoints miss
+   fail hold/func/FF: -0.003021 ns (at least 0), u_drain/tx_data[236] to u_noc_tx/entry[2357]$_DFF_P_/D; 3 of 28692 endpoints miss
+   fail setup/shift/SS: -0.42053 ns (at least 0), rst_noc_n to u_noc_tx/g_wptr_sync[0].u_sync_tx_wptr/stage1$_SDFF_PN0_/D
+   fail hold/shift/SS: -0.43243 ns (at least 0), rst_noc_n to u_link_reset/u_reset_sync_noc_core/stage[0]$_DFF_P_/D
+   fail slew/func/SS: 70 pins over; worst u_response_crossbar/_4827_/B2 0.5094 ns (at most 0.32)
+   fail capacitance/func/SS: 3 pins over; worst place9735/Y 95.28 fF (at most 92.16)
+   fail rules/Short/M6: 1 ... net9705 and obstruction: at 25.248 166.480 um
+   fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": core0_req_addr[0] ...
+   fail unlisted/func: 19 crossings with no [[crossing]] entry
+   fail lef/ccu_bank: 9 differences from the LEF that the layout was made with: the obstructions on LVTN ...
+   fail macros: 10 of 2567 macro inputs differ from the synthesised netlist: u_drain/scan_in[0] ...
+
+Every other item passed, among them IR drop at 1.364% (of the top's
+2.0%), the clock-pin slew at 34.4 ps, the port registers within 29.4 ps
+of the mean, LVS traced to the partitions' pins, and DRC with no marker
+outside the 16 rules that stock blocks break too. Power came to
+88.9 mW. Each open finding stands in the sign-off pending list with its
+figure.
+
+The project's own checks on the final databases gave::
+
+   SLVT PASS: skopelos_ccu, 1583 SLVT of 45264 cells (3.50%), limit 32%
+   UTILIZATION PASS: skopelos_ccu utilization over the L 71.6%, cells over the corner square 53.4%
+   CHANNELS PASS: skopelos_ccu widest channel 11.89 um, limit 12 um
+   SCAN PASS chain 0 length 2022 ... chain 15 length 1840 (all 16 chains of the top's netlist)
+   FOUR-STATE PASS: 8 requests, 3 fill requests, 1 writes, no unknown control output after reset
+   FLAT FAIL: skopelos_ccu func SS setup clk_core  WNS   -281.3 ps  TNS   -74223.6 ps  1570 endpoints failing
+   FLAT PASS: skopelos_ccu func SS setup clk_noc   WNS     48.0 ps
+   FLAT FAIL: skopelos_ccu func SS hold clk_core  WNS    -23.1 ps  TNS    -2875.6 ps  397 endpoints failing
+   FLAT FAIL: skopelos_ccu func FF hold clk_core  WNS     -9.9 ps  TNS     -229.4 ps  90 endpoints failing
+   FLAT FAIL: skopelos_ccu shift SS setup clk_noc   WNS   -441.5 ps  TNS    -6253.7 ps  15 endpoints failing
+   IR PASS: skopelos_ccu 1.36% of 2.0%
+   IR PASS: ccu_drain and skopelos_ccu together 2.05% of 3.0%
+
+Flat timing differs from sign-off through the views. Its worst path
+runs from ``u_bank3``'s row register to ``u_drain``'s skid register over
+a top wire and hold buffer of 947 ps, with ``u_bank3``'s registers
+clocked at 734.6 ps and ``u_drain``'s at 530.5 ps. That difference was
+not analysed in this run. The clock check passes at the top only
+because the top's SDC sets no clock-path slew limit: it reports 348 ps
+of slew at the trunk buffer ``wire13466`` and a spread of 250 ps among
+the top's port registers (TT) without judging them.

@@ -51,23 +51,25 @@ parasitics where the level is routed. Figures are those of
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +6.1 ps, `ccu_drain` +17.9 ps; top -48.5 ps (32 endpoints, bank responses to the port units' response registers), missed | R5, R4, T10 |
-| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top met in func mode (the worst func miss is on `clk_core`) | T10 |
+| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +48.0 ps in flat timing at SS; sign-off's worst func miss is on `clk_core` | T10 |
 | Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.7 ps, `ccu_drain` +3.3 ps (+18.9 ps at SS); top -3.0 ps at FF and -12.2 ps at SS from the drain engine's transmit data, and -432 ps at SS in shift mode on `rst_noc_n`, missed | R5, R4, T10 |
 | SLVT share | at most 32% of cells | `ccu_bank` 0.22%, `ccu_drain` 0%, top 3.50% (1,583 cells from the ECO) | R5, R4, T10 |
 | Utilization | bank 52%, drain engine 55% | 55.1% and 60.7% of the core after routing (cells and SRAMs, taps and fill aside); top 71.6% of the L after routing | R5, R4, T10 |
 | Channels between partitions | at most 12 um | 11.89 um largest | T10 |
 | Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | routed within them; partitions with no router violation, the top with one M6 short against `u_drain`'s obstruction | R5, R4, T10 |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.346%, `ccu_drain` 0.687%; top in its sign-off run, below | R5, R4, T10 |
-| Clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | `ccu_bank` 49.7 ps, `ccu_drain` 45.4 ps; top passes sign-off's clock check | R5, R4, T10 |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.346%, `ccu_drain` 0.687%, top 1.364% (1.71% and 2.05% with a partition, `make ir-split`) | R5, R4, T10 |
+| Clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | `ccu_bank` 49.7 ps, `ccu_drain` 45.4 ps, top 34.4 ps | R5, R4, T10 |
 | Signal slew | 320 ps | `ccu_bank` 319.7 ps worst, `ccu_drain` within the limit; top 70 pins over at SS, worst 509 ps (missed) | R5, R4, T10 |
-| Port registers' clock about the mean | about 45 ps either side, as the port budgets assume (specification, section 9.5) | `ccu_bank` 39.9 ps, `ccu_drain` 48.4 ps | R5, R4 |
+| Port registers' clock about the mean | about 45 ps either side, as the port budgets assume (specification, section 9.5) | `ccu_bank` 39.9 ps, `ccu_drain` 48.4 ps, top 29.4 ps | R5, R4, T10 |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R5 sign-off bench |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R5 sign-off bench |
 | Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level | V1 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V1 |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench and `make ref-compare`, 81ec356 |
 | Size | about 117,000 cells | bank 25,120, drain 24,342, top 36,572 at synthesis (161,394 with four banks); `TRACKER_ENTRIES` = 16 | R5, R4, T10 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` and `ccu_drain` SIGNOFF PASS; `skopelos_ccu` fails (see `signoff/pending`); the functional ECO revision not started | R5, R4, T10 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` and `ccu_drain` SIGNOFF PASS; `skopelos_ccu` SIGNOFF FAIL: timing, slew, one short, structure, crossings, views and equivalence open (see `signoff/pending`); the functional ECO revision not started | R5, R4, T10 |
+| Flat timing across the hierarchy | met | fails: -281.3 ps of `clk_core` setup at SS, -23.1 ps of hold (`make flat-timing`) | T10 |
+| Power | reported | top 88.9 mW on the bench's workload, banks and drain engine counted from their own runs | T10 |
 
 ## Layout
 
