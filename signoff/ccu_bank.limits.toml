@@ -28,3 +28,11 @@ top_supply_layer = "M5"
 [power.macro_mw]
 fakeram_256x128 = 6.0
 fakeram_32x46 = 2.0
+
+# Outline from the 52% utilization: cells with taps and the two SRAMs of
+# the routed bank at RTL freeze (5,208 um2) over 51% to 53% of the core,
+# with the core-to-die margins of that run
+[[goal]]
+figure = "die_area_um2"
+min = 10470
+max = 10880

@@ -27,3 +27,11 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram7_64x256 = 8.0
+
+# Outline from the 55% utilization: cells with taps and the staging SRAM
+# of the routed drain engine at RTL freeze (6,153 um2) over 54% to 56% of
+# the core, with the core-to-die margins of that run
+[[goal]]
+figure = "die_area_um2"
+min = 11680
+max = 12110

@@ -59,3 +59,10 @@ min = 990
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 7
+
+# Bounding box of the L with both partitions at the large end of their
+# outline goals, and the corner, strips and channels of the routed top at
+# RTL freeze (151,164 um2 with the partitions' smaller outlines)
+[[goal]]
+figure = "die_area_um2"
+max = 163500

@@ -8,6 +8,10 @@ set supply_layer  M5
 set scan_chains   2
 set density       0.65
 
+# Cells with taps of the routed design over the synthesized cells, from
+# run R5 (3,735.3 over 3,441.8 um2)
+set cell_growth   1.085
+
 # No extra hold on the input ports at global route: in run R3 the 15 ps
 # that the drain engine keeps put hold buffers on the request inputs, whose
 # capturing flops are clocked 60 ps ahead of the mean, and setup then

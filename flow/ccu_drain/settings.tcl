@@ -8,6 +8,10 @@ set supply_layer  M6
 set scan_chains   2
 set density       0.65
 
+# Cells with taps of the routed design over the synthesized cells, from
+# run R4 (4,594.4 over 4,018.8 um2)
+set cell_growth   1.143
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

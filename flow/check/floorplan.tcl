@@ -32,9 +32,12 @@ set targets {
 }
 set target [dict get $targets $level]
 
-# Placed utilization may exceed the outline's by taps and repair, but not
-# by more than this many points
-set growth 0.08
+# The outline is sized for the routed design, and the clock tree and
+# hold repair add up to five points after placement (runs R5 and R4), so
+# the placed design may sit that far below the target but never above it
+# by more than the routed design's one point
+set below 0.05
+set above 0.01
 
 set failures 0
 proc fail {message} {
@@ -86,8 +89,8 @@ foreach inst [$block getInsts] {
 }
 set used [expr {$area / [$core area]}]
 puts [format "utilization  %.3f (target %.2f)" $used $utilization]
-if {$used < $utilization - 0.005 || $used > $utilization + $growth} {
-  fail [format "utilization %.3f is outside %.2f to %.2f" $used $utilization [expr {$utilization + $growth}]]
+if {$used < $utilization - $below || $used > $utilization + $above} {
+  fail [format "utilization %.3f is outside %.2f to %.2f" $used [expr {$utilization - $below}] [expr {$utilization + $above}]]
 }
 
 # ----------------------------------------------------------------------

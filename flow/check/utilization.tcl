@@ -65,9 +65,10 @@ if {$row_area == 0} {
 }
 
 # The global placer's density target is the density at which each level
-# was placed and routed. The specification gives no tolerance on the
-# final utilization, so the level fails only when its cells are denser
-# than that over the rows.
+# was placed and routed, and no level's cells may be denser than that
+# over its rows. A partition's routed design, cells with taps and SRAMs
+# but no fill, must also sit within one point of its target.
+set band 0.01
 if {$level eq "skopelos_ccu"} {
   set script [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "flow/$level/place.tcl"}]
   set stream [open $script]
@@ -98,6 +99,8 @@ if {$level ne "skopelos_ccu"} {
     $level [expr {100 * $used}] [expr {100 * $target}] [expr {100 * $packed}] [expr {100 * $density}]]
   if {$packed > $density} {
     fail $text
+  } elseif {abs($used - $target) > $band} {
+    fail "$text, outside [format %.0f%% [expr {100 * ($target - $band)}]] to [format %.0f%% [expr {100 * ($target + $band)}]]"
   } else {
     puts "UTILIZATION PASS: $text"
   }

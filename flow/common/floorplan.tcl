@@ -36,13 +36,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Square at the target utilization, but never lower than the SRAM column
-# at the east edge. Heights are whole multiples of 2.16 um, the least
-# common multiple of the row height and the M4 pitch, so that an SRAM
-# flush with the core's south edge has its pins on M4 tracks.
+# Square at the target utilization of the routed design, but never lower
+# than the SRAM column at the east edge. The synthesized cells grow by
+# cell_growth through scan, taps, the clock tree and repair. Heights are
+# whole multiples of 2.16 um, the least common multiple of the row height
+# and the M4 pitch, so that an SRAM flush with the core's south edge has
+# its pins on M4 tracks.
 set grid_y 2.16
 set site_x 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 set height [expr {max(sqrt($core_area), $column)}]
 set height [expr {ceil($height / $grid_y) * $grid_y}]
 set width  [expr {ceil($core_area / $height / $site_x) * $site_x}]
@@ -56,8 +58,8 @@ set core_ury [expr {$margin_y + $height}]
 set die_urx  [expr {$core_urx + $margin_x}]
 set die_ury  [expr {$core_ury + $margin_y}]
 
-utl::report [format "Cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um at %.0f%%" \
-  $cell_area $macro_area $width $height [expr {100 * $utilization}]]
+utl::report [format "Cells %.1f um2 (%.1f um2 routed), SRAMs %.1f um2, core %.2f x %.2f um at %.0f%%" \
+  $cell_area [expr {$cell_area * $cell_growth}] $macro_area $width $height [expr {100 * $utilization}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_urx $die_ury] \
