@@ -19,7 +19,8 @@ counterexamples that the Murphi models found (the specification, section
 Bench runs are named by their plusargs, as the verification document,
 section 6, lists them, and flow runs by their make target. A change of
 the architecture is reviewed in the same way, and its cases are added as
-rows with new IDs.
+rows with new IDs. Case L1 is a change of the RTL after its freeze, made
+for a failure in a sign-off report.
 
 .. list-table:: Review cases
    :header-rows: 1
@@ -371,3 +372,17 @@ rows with new IDs.
      - The fix of S3.
      - ``+test=drain``: the model's case same_half_twice, checking that
        the second write waits and that the L2 ends with the second value
+   * - L1
+     - The crossing check of the top's sign-off run T10 finds ``core_up``
+       from ``u_link_reset`` in the clear of the transmit write-pointer
+       synchronizers, between the two stages. Logic there shortens the
+       time that a metastable first stage has to settle.
+     - low
+     - The synchronizers are cleared by the link reset alone, and their
+       output is forced to zero behind the last stage until ``core_up``
+       has been 1 for two ``clk_noc`` cycles, which gives the pointer of
+       the frozen RTL in every cycle (the specification, section 8.2).
+     - ``signoff run --only crossings`` on the resynthesized top: the
+       write-pointer synchronizers pass. Every bench run, with
+       ``+test=reset_core``, ``+test=reset_noc`` and ``+test=reset_min``
+       among them, and ``make four-state``

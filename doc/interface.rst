@@ -141,10 +141,11 @@ The four operations are listed below.
                                                       acknowledgments
    ====  =======  ==================================  ====================================
 
-A load or store addresses one 16-byte row. Address bits [3:0] are ignored
-and bits [7:6] select the bank, as the address fields of the
-specification, section 2, give. A load returns the whole row and ignores
-the word enables. A store writes the words whose bits of
+A load or store addresses one 16-byte row. Address bits [3:0] give the
+byte in the row and are not read, so requests that differ only in them
+address the same row. Bits [7:6] select the bank, as the address fields
+of the specification, section 2, give. A load returns the whole row and
+ignores the word enables. A store writes the words whose bits of
 ``core<i>_req_wen`` are set, word k from bits [32k+31:32k] of
 ``core<i>_req_wdata``. A store with no word enabled is answered and
 changes no word. A store that misses takes a line in its bank without
@@ -397,13 +398,10 @@ register map is given below.
    Address  Register              Reset         Action of a packet
    =======  ====================  ============  =======================================================
    0 to 7   region entry 0 to 7   invalid       loads the entry and marks the table written
-   8        write limit           none          reserved for the ECO revision, ignored by this one
+   8        write limit           256           loads the limit in the ECO revision (section 5.3), and
+                                                is dropped in the base revision
    9 to 63  none                  none          dropped
    =======  ====================  ============  =======================================================
-
-In the ECO revision, address 8 loads a 9-bit limit on the unacknowledged
-words of section 4.3 from data bits [8:0], and the limit resets to 256,
-the value that this revision fixes.
 
 5.2 Region entries
 ------------------
@@ -435,6 +433,100 @@ included, and clears the mark, so that no line classified under the old
 table outlives that acquire. An acquire whose handover falls after the
 packet has been applied sees the mark. The order of an acquire against a
 packet that is still crossing to ``clk_core`` is free.
+
+5.3 Write limit (ECO revision)
+------------------------------
+
+This section holds for the ECO revision alone. The base revision drops a
+packet to address 8, returns its credit and keeps the limit at 256.
+
+The write limit L bounds the words of unacknowledged writes of section
+4.3. A configuration packet to address 8 loads L from data bits [8:0],
+and the other data bits are ignored. Either reset sets L to 256, the
+value that the base revision fixes. A limit packet does not mark the
+region table written.
+
+A write counts as outstanding from its issue until its acknowledgment
+has crossed to ``clk_core`` and been applied. The CCU issues a write only when the words
+of the outstanding writes plus its own come to at most L, or when no
+write is outstanding. Because a write is always issued when none is
+outstanding, no limit can stop the drain. A write of more than L words
+waits until every earlier write has been acknowledged and then goes out
+alone, so a limit of 0 sends one write at a time. Fill requests carry no
+words and are not held by the limit.
+
+An acknowledgment reaches ``noc_rx`` before it has crossed, so the rule
+also holds at the ports. When a write is at ``noc_tx_valid``, the words
+of the earlier writes whose acknowledgments have not yet been at
+``noc_rx_valid``, plus its own, are at most the limit that admitted it,
+unless there are no such writes.
+
+The effect of a limit depends on how it compares with one write of eight
+words and with the 16 tracker entries of eight words each, as listed
+below. The last column gives the number of full writes outstanding
+together while the L2 holds every acknowledgment.
+
+.. table:: Write limits
+
+   ==========  ======================================================  ===================
+   Limit       Effect                                                  Full writes held
+   ==========  ======================================================  ===================
+   0 to 7      a write of more than L words goes alone, smaller        1
+               writes together up to L words
+   8 to 127    writes together up to L words                           L / 8, rounded down
+   128 to 511  no write refused, the tracker alone bounds issue        16
+   ==========  ======================================================  ===================
+
+A limit packet acts on later issue decisions only. Writes already issued
+stay outstanding and are sent as issued. After the limit is lowered below
+the outstanding words, no write is issued until acknowledgments have
+brought the words down far enough for the next write, or to none. After
+it is raised, waiting writes go out from the first decision that uses the
+new limit.
+
+The limit register is loaded at the ``clk_core`` edge at which a region
+entry in the packet's place would be written. With a the ``clk_core``
+cycle that ends at that edge, the decisions of cycles a+1 and a+2 still
+use the old limit and the decision of cycle a+3 is the first to use the
+new one. The timing from the packet's arrival is given below for a packet
+that finds the fill and configuration FIFO empty. Entries waiting ahead
+of it in the FIFO are read first, one per cycle, and can delay it. A
+synchronizer first stage that resolves late adds one ``clk_core`` cycle.
+
+.. table:: Limit packet timing
+
+   ==========================================  ==================================================
+   Event                                       Time
+   ==========================================  ==================================================
+   packet at ``noc_rx_valid``                  sampled at ``clk_noc`` edge n
+   limit register loaded, end of cycle a       fourth ``clk_core`` edge after ``clk_noc`` edge
+                                               n+1, 4.75 to 6.00 ns after edge n
+   decisions with the old limit                up to cycle a+2
+   first decision with the new limit           cycle a+3
+   ==========================================  ==================================================
+
+The outcome of a limit packet that meets other events is given below.
+
+.. table:: Limit packets that meet
+
+   ==============================================  ==================================================
+   Case                                            Outcome
+   ==============================================  ==================================================
+   limit packet during a drain                     writes decided up to cycle a+2 are judged against
+                                                   the old limit and sent as admitted, and the
+                                                   decision of cycle a+3 uses the new limit
+   limit lowered below the outstanding words       outstanding writes are kept, and the next write
+                                                   waits as stated above
+   two limit packets                               applied in arrival order, the later one stays
+   limit packet and region-table packets           applied in arrival order, one per cycle, and the
+                                                   limit packet leaves the table mark unchanged
+   limit packet during a core reset                kept and applied after the reset (section 7.4),
+                                                   so it replaces the reset value of 256
+   limit packet in the 8 ns before ``rst_core_n``  applied before the reset, which sets 256, or kept
+   falls                                           and applied after it
+   link reset                                      L is 256 after it, and a packet still held in the
+                                                   CCU is lost
+   ==============================================  ==================================================
 
 6 Requests that meet
 ====================

@@ -30,7 +30,8 @@ ci-early: ci-early-ccu_drain ci-early-skopelos_ccu
 # Everything
 # ----------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early
+# The ECO revision's patch must still apply to the base revision's files
+ci: ci-function ci-flow ci-early eco-check
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) \
         $(addprefix ci-early-,ccu_drain skopelos_ccu)

@@ -94,7 +94,8 @@ scan-shift-fails:
 SCAN_TOP_CHAINS := 16
 
 # Sixteen chains from the top's chain table, which counts each partition
-# chain by the length and parity traced in its own database: folder
+# chain by the length and parity traced in its own database: folder,
+# plusargs
 scan_top_simulate = test "$$(grep -cE '^[0-9]+ [0-9]+ [01]$$' $(1)/skopelos_ccu/chains.txt)" -eq $(SCAN_TOP_CHAINS) || \
                     { echo "SCAN FAIL: the top's chain table does not hold $(SCAN_TOP_CHAINS) chains"; exit 1; }; \
                     grep "^Chain" $(1)/skopelos_ccu/prepare.log; \
@@ -103,7 +104,7 @@ scan_top_simulate = test "$$(grep -cE '^[0-9]+ [0-9]+ [01]$$' $(1)/skopelos_ccu/
                       > $(1)/compile.log 2>&1 || \
                     { tail -20 $(1)/compile.log; echo "SCAN FAIL: the top does not compile"; exit 1; }; \
                     start=$$(date +%s); \
-                    vvp -n $(1)/shift.vvp +chains=$(1)/skopelos_ccu/chains.txt > $(1)/shift.log 2>&1; \
+                    vvp -n $(1)/shift.vvp +chains=$(1)/skopelos_ccu/chains.txt $(2) > $(1)/shift.log 2>&1; \
                     status=$$?; \
                     grep "^SCAN" $(1)/shift.log; \
                     echo "skopelos_ccu: simulated in $$(( $$(date +%s) - start )) s, log $(1)/shift.log"
@@ -128,4 +129,16 @@ scan-shift-top-fails:
 	  test "$$(grep -c '^SCAN PASS' $(SCAN_DIR)/top_cut/shift.log)" -eq $$(( $(SCAN_TOP_CHAINS) - 1 )) && \
 	  echo "scan-shift-top-fails: the cut chain fails as it must"
 
-.PHONY: $(addprefix scan-shift-,$(PARTITIONS)) scan-shift-fails scan-shift-skopelos_ccu scan-shift-top-fails
+# rst_noc_n pulled low for one edge during the shift must stop the run
+scan-shift-top-reset-fails:
+	@$(call netcheck_tools,SCAN,openroad iverilog vvp awk)
+	@$(call netcheck_databases,SCAN,ccu_bank ccu_drain skopelos_ccu)
+	@$(call netcheck_hierarchy,SCAN,$(SCAN_DIR)/top_reset)
+	@$(call scan_top_simulate,$(SCAN_DIR)/top_reset,+drop_reset_noc); \
+	  test $$status -ne 0 && \
+	  grep -q 'SCAN FAIL: rst_noc_n ' $(SCAN_DIR)/top_reset/shift.log && \
+	  ! grep -q '^SCAN PASS' $(SCAN_DIR)/top_reset/shift.log && \
+	  echo "scan-shift-top-reset-fails: the dropped reset stops the run as it must"
+
+.PHONY: $(addprefix scan-shift-,$(PARTITIONS)) scan-shift-fails scan-shift-skopelos_ccu scan-shift-top-fails \
+        scan-shift-top-reset-fails

@@ -126,25 +126,39 @@ module ccu_noc_tx (
   // clk_noc side: router credits and the NoC output register
   // ====================================================================
 
+  logic [3:0] write_sync;
   logic [3:0] write_noc;
-  logic       write_sync_rst_n;
+  logic       core_up_delayed;
+  logic       write_visible;
   logic       credit_in;
   logic [3:0] credits;
   logic       not_empty;
   logic       send;
   flit_t      oldest;
 
-  // Cleared while the clk_core domain is seen in reset, with its source
-  assign write_sync_rst_n = noc_rst_n & core_up;
-
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_wptr_sync
     ccu_sync u_sync_tx_wptr (
       .clk   (clk_noc),
-      .rst_n (write_sync_rst_n),
+      .rst_n (noc_rst_n),
       .d     (write_gray[bit_index]),
-      .q     (write_noc[bit_index])
+      .q     (write_sync[bit_index])
     );
   end
+
+  // The pointer reads zero until core_up has been high for two cycles, as
+  // if the synchronizer were cleared with the clk_core domain. The clear
+  // acts behind the last stage to keep the stages flop to flop.
+  always_ff @(posedge clk_noc) begin
+    if (!noc_rst_n) begin
+      core_up_delayed <= 1'b0;
+      write_visible   <= 1'b0;
+    end else begin
+      core_up_delayed <= core_up;
+      write_visible   <= core_up & core_up_delayed;
+    end
+  end
+
+  assign write_noc = write_sync & {4{write_visible}};
 
   // One-hot select of the oldest entry
   logic [2:0] oldest_slot;

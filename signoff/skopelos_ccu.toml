@@ -77,6 +77,15 @@ name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["core*_req_addr[0]", "core*_req_addr[1]", "core*_req_addr[2]", "core*_req_addr[3]"]
+reason = "byte in the 16-byte row, which a load or store always addresses whole (the interface document, section 3.2)"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
@@ -86,11 +95,12 @@ from   = ["rst_core_n", "rst_noc_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken into its domains by a two-flop ccu_reset_sync"
 
+# rst_noc_n is a constant of the shift mode and crosses nothing there
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_noc_n"]
+from   = ["rst_core_n"]
 modes  = ["shift"]
-reason = "test_mode makes each reset synchronizer pass its pin, which the tester drives on its clock"
+reason = "test_mode makes the reset synchronizer pass the pin, which the tester drives on its clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,10 +114,18 @@ scheme = "synchroniser"
 from   = ["u_link_reset/core_rst_n*", "u_link_reset/flush_ack*"]
 reason = "reset handshake: the core domain's state and the link's flush acknowledgment, each held for several cycles"
 
+# The discard flop takes the name of the port that it drives
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_noc_rx/discarding*"]
-reason = "the link's discard state, held for releases after a core reset; it rises three clk_noc cycles ahead of the flush acknowledgment and passes one ccu_sync"
+from   = ["u_noc_rx.send_hold"]
+reason = "the link's discard state, held for releases after a core reset. It rises three clk_noc cycles ahead of the flush acknowledgment and passes one ccu_sync (the specification, section 8.4)"
+
+# Bit 4 of a Gray pointer equals bit 4 of the binary count, so synthesis
+# keeps one flop for both and the crossing starts from the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_noc_rx.ack_read_bin[4]", "u_noc_rx.fill_read_bin[4]"]
+reason = "top bit of the Gray read pointers of the receive FIFOs, one ccu_sync for each bit (the specification, section 8.2)"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,6 +137,14 @@ scheme = "qualified"
 from   = ["u_noc_rx/g_ack_entry*", "u_noc_rx/fill_store*", "u_noc_rx/ack_drop*", "u_noc_rx/fill_drop*"]
 reason = "receive FIFO entries and their drop flags, read on clk_core only once the synchronized write pointers show them written"
 
+# The configuration bit of each fill and configuration entry takes the
+# name of its fill_config wire, not of fill_store
+[[crossing]]
+scheme = "qualified"
+from   = ["u_noc_rx.fill_config"]
+to     = ["u_noc_rx.entry_config"]
+reason = "configuration bit of the fill and configuration FIFO entries, loaded into the entry register on clk_core only once the synchronized write pointer shows the entry written (the specification, section 7.2)"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -128,6 +154,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added in the floorplan and placement stages"
+
+# Only top ports can be listed as rewired, so the partitions' pins are
+# held at their synthesized value instead
+[[inserted]]
+hold   = { "ccu_bank/scan_in" = 0, "ccu_drain/scan_in" = 0 }
+stage  = "layout"
+reason = "the partitions' scan_in pins are tied to 0 in synthesis and joined to the top's stitched chains in the placement stage (the specification, section 8.6). With scan_en at 0 every partition's scan flops take D, so the pins have no effect on function"
 
 # ----------------------------------------------------------------------
 # Power

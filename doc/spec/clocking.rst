@@ -63,7 +63,7 @@ write pointer shows them written. Every crossing path has a
    ``u_link_reset.u_sync_core_up``                     clk_core  clk_noc     link reset
    ``u_link_reset.u_sync_flush_ack``                   clk_noc   clk_core    link reset
    ``u_noc_rx.u_sync_discarding``                      clk_noc   clk_core    link reset
-   ``u_noc_tx.g_wptr_sync[k].u_sync_tx_wptr``          clk_core  clk_noc     core domain
+   ``u_noc_tx.g_wptr_sync[k].u_sync_tx_wptr``          clk_core  clk_noc     link reset
    ``u_noc_tx.g_rptr_sync[k].u_sync_tx_rptr``          clk_noc   clk_core    link reset
    ``u_noc_rx.g_ack_wptr_sync[k].u_sync_ack_wptr``     clk_noc   clk_core    link reset
    ``u_noc_rx.g_ack_rptr_sync[k].u_sync_ack_rptr``     clk_core  clk_noc     link reset
@@ -71,14 +71,26 @@ write pointer shows them written. Every crossing path has a
    ``u_noc_rx.g_fill_rptr_sync[k].u_sync_fill_rptr``   clk_core  clk_noc     link reset
    ==================================================  ========  ==========  =========================
 
-Each Gray-pointer synchronizer is reset with its source pointer, so it
+Every pointer but the transmit write pointer is cleared only by the link
+reset, in its own domain, and so is its synchronizer, which therefore
 never samples a pointer that jumps to zero while its own flops are held.
-The transmit write pointer is cleared by a reset of the ``clk_core``
-domain, and its synchronizer is cleared while the ``clk_noc`` side sees
-that domain in reset. Every other pointer is cleared only by the link
-reset, in its own domain, and so are their synchronizers. The reset
-handshake keeps the ``clk_core`` domain in reset until the synchronizers
-have settled after the ``clk_noc`` side clears its transmit read pointer.
+The reset handshake keeps the ``clk_core`` domain in reset until the
+synchronizers have settled after the ``clk_noc`` side clears its transmit
+read pointer.
+
+The transmit write pointer is also cleared by a reset of the ``clk_core``
+domain. Its synchronizer is cleared by the link reset alone, and the
+pointer that it delivers is forced to zero behind the last stage until
+``core_up`` has been 1 for two ``clk_noc`` cycles. The ``clk_noc`` side
+therefore reads zero while it sees that domain in reset and while the
+cleared pointer passes the two stages, exactly as if the stages were
+cleared with ``core_up``, and the stages stay flop to flop.
+
+This arrangement is a change made after RTL freeze. The frozen RTL
+cleared both stages with ``noc_rst_n & core_up``, which put logic from
+``u_link_reset`` between the stages, and the crossing check of the top's
+sign-off run T10 failed on it. The pointer read on the ``clk_noc`` side
+is the same in every cycle, so the unit's ports behave as before.
 
 8.3 Resets
 ----------
@@ -213,4 +225,10 @@ keeps each of them below that length. Three chains for the drain engine
 would bring the longest chain to about 2,280 flops, but they need a wider
 ``scan_in`` and ``scan_out`` on the partition.
 
-The test pins act as the interface document, section 8, states.
+The test pins act as the interface document, section 8, states. The
+tester must hold ``rst_noc_n`` high for the whole shift. In test mode that
+pin reaches flops of both clocks, and the top's ``clk_core`` tree arrives
+about 430 ps after its ``clk_noc`` tree at SS (run T10), so one edge of
+it could not meet hold in both domains. Shift-mode timing therefore takes
+it as a constant, and ``make scan-shift-skopelos_ccu`` stops if it is
+not high at a clock edge.

@@ -12,6 +12,7 @@ module scan_shift_top_tb;
 
   logic              clk_core;
   logic              clk_noc;
+  logic              rst_noc_n;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
@@ -22,7 +23,7 @@ module scan_shift_top_tb;
     .clk_core   (clk_core),
     .clk_noc    (clk_noc),
     .rst_core_n (1'b1),
-    .rst_noc_n  (1'b1),
+    .rst_noc_n  (rst_noc_n),
     .scan_en    (1'b1),
     .test_mode  (1'b1),
     .scan_in    (scan_in),
@@ -38,6 +39,23 @@ module scan_shift_top_tb;
       clk_core = ~clk_core;
       clk_noc  = ~clk_noc;
     end
+  end
+
+  // Shift timing takes rst_noc_n as constant 1, so the tester must hold
+  // it there. +drop_reset_noc pulls it low for one edge to show the stop.
+  initial begin
+    rst_noc_n = 1'b1;
+    if ($test$plusargs("drop_reset_noc")) begin
+      repeat (8) @(negedge clk_noc);
+      rst_noc_n = 1'b0;
+      @(negedge clk_noc);
+      rst_noc_n = 1'b1;
+    end
+  end
+
+  always @(posedge clk_core or posedge clk_noc) begin
+    if (rst_noc_n !== 1'b1)
+      $fatal(1, "SCAN FAIL: rst_noc_n is %b at a clock edge during shift, at %0t ps", rst_noc_n, $time);
   end
 
   // Chain table: chain, length, parity
