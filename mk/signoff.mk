@@ -45,7 +45,9 @@ $(addprefix utilization-,$(LEVELS)): utilization-%:
 	@$(call own_check,$(OWN_TCL),flow/check/utilization.tcl,$(OWN_DIR)/utilization/$*.$(DB).log,(UTILIZATION|CHANNELS),LEVEL=$* $(OWN_ENV))
 	@grep -E '^(cells|SRAMs|partitions|core|rows|L|corner|channel) ' $(OWN_DIR)/utilization/$*.$(DB).log | sed 's/^/  /'
 
-# The bank's settings with a placement density of 0.30 must fail
+# The bank's settings with a placement density of 0.30 must fail, and so
+# must the bank's power-grid database, whose cells lack the repair
+# buffers and the clock tree
 utilization-fails:
 	@mkdir -p $(OWN_DIR)/utilization
 	@sed 's/^set density .*/set density       0.30/' flow/ccu_bank/settings.tcl > $(OWN_DIR)/utilization/low_density.tcl
@@ -54,6 +56,10 @@ utilization-fails:
 	  LEVEL=ccu_bank SETTINGS=$(OWN_DIR)/utilization/low_density.tcl $(OWN_ENV))
 	@grep -q "^UTILIZATION FAIL: ccu_bank utilization .*(placement density 30%)" $(OWN_DIR)/utilization/low_density.log
 	@echo "utilization-fails: the bank fails at a density of 0.30 as it must"
+	@! $(call own_check,$(OWN_TCL),flow/check/utilization.tcl,$(OWN_DIR)/utilization/power_grid.log,UTILIZATION, \
+	  LEVEL=ccu_bank $(OWN_ENV) DB=5_pdn)
+	@grep -q "^UTILIZATION FAIL: ccu_bank utilization .*, outside 51% to 53%" $(OWN_DIR)/utilization/power_grid.log
+	@echo "utilization-fails: the bank's power-grid database, without repair and tree, falls outside the band as it must"
 
 # ----------------------------------------------------------------------
 # Clock trees
@@ -121,7 +127,7 @@ flat_prepare = $(if $(filter placed,$(FLAT)), \
     if [ ! -f $(FLAT_PLACED)/$$level.v ] || [ $$database -nt $(FLAT_PLACED)/$$level.v ] || \
        [ flow/check/flat_placed.tcl -nt $(FLAT_PLACED)/$$level.v ]; then \
       mkdir -p $(FLAT_PLACED); \
-      LEVEL=$$level OUT=$(FLAT_PLACED) BUILD=$(BUILD) THREADS=$(THREADS) VIEWS_DIR=$(TOP_EARLY_VIEWS) \
+      LEVEL=$$level OUT=$(FLAT_PLACED) BUILD=$(BUILD) THREADS=$(THREADS) VIEWS_DIR=$(TOP_VIEWS) \
         $(OWN_TCL) flow/check/flat_placed.tcl > $(FLAT_PLACED)/$$level.log 2>&1 || \
         { tail $(FLAT_PLACED)/$$level.log; echo "FLAT FAIL: netlist of $$level not written"; exit 1; }; \
     fi; \

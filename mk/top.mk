@@ -8,7 +8,7 @@ TOP_BUILD  := $(BUILD)/$(TOP)
 TOP_VIEWS  := $(TOP_BUILD)/views
 TOP_KIT    ?= $(FLOW_HOME)/platforms/asap7
 
-top_env = PLATFORM_DIR=$(TOP_KIT) VIEWS_DIR=$(TOP_EARLY_VIEWS) NETLIST=$(TOP_BUILD)/synth.v \
+top_env = PLATFORM_DIR=$(TOP_KIT) VIEWS_DIR=$(TOP_VIEWS) NETLIST=$(TOP_BUILD)/synth.v \
           SDC_FILE=$(TOP_FLOW)/func.sdc REPORTS_DIR=$(TOP_BUILD)/reports THREADS=$(THREADS)
 
 # Stage script, input database, output database; the log is kept beside
@@ -51,33 +51,6 @@ TOP_PARTITION_VIEWS := $(foreach p,ccu_bank ccu_drain,$(TOP_VIEWS)/$(p).lef \
 
 views-$(TOP): $(TOP_PARTITION_VIEWS)
 
-# Early views, from each partition's global-route database with estimated
-# wires, so that the top is placed, clocked and routed while the
-# partitions are routed. Their outline and pins are those of the routed
-# partitions; their clock arcs are not, so the top's final stage and
-# sign-off read the routed views.
-TOP_EARLY_VIEWS := $(TOP_BUILD)/views_early
-
-define top_early_view
-	@mkdir -p $(TOP_EARLY_VIEWS) $(TOP_BUILD)/logs
-	set -o pipefail; PLATFORM_DIR=$(TOP_KIT) LEVEL=$(1) CORNER=$(2) VIEWS_DIR=$(TOP_EARLY_VIEWS) IN_ODB=$(3) \
-	  SPEF= openroad -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/abstract.tcl \
-	  2>&1 | tee $(TOP_BUILD)/logs/abstract_early_$(1)_$(2).log
-endef
-
-$(TOP_EARLY_VIEWS)/%.lef $(TOP_EARLY_VIEWS)/%_slow.lib: $(BUILD)/%/8_grt.odb $(BUILD)/stamps/views.sha
-	$(call top_early_view,$*,slow,$<)
-
-$(TOP_EARLY_VIEWS)/%_typical.lib: $(BUILD)/%/8_grt.odb $(BUILD)/stamps/views.sha
-	$(call top_early_view,$*,typical,$<)
-
-$(TOP_EARLY_VIEWS)/%_fast.lib: $(BUILD)/%/8_grt.odb $(BUILD)/stamps/views.sha
-	$(call top_early_view,$*,fast,$<)
-
-TOP_EARLY_PARTITION_VIEWS := $(subst $(TOP_VIEWS)/,$(TOP_EARLY_VIEWS)/,$(TOP_PARTITION_VIEWS))
-
-views-early-$(TOP): $(TOP_EARLY_PARTITION_VIEWS)
-
 # ----------------------------------------------------------------------
 # Floorplan to placement
 # ----------------------------------------------------------------------
@@ -86,11 +59,11 @@ STAMP_$(TOP).floorplan  := $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/setup.tcl flow/
 STAMP_$(TOP).partitions := $(TOP_FLOW)/partitions.tcl $(TOP_FLOW)/setup.tcl
 STAMP_$(TOP).pdn        := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/setup.tcl
 STAMP_$(TOP).pins       := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/setup.tcl
-STAMP_$(TOP).place      := $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/setup.tcl \
+STAMP_$(TOP).place      := $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/settings.tcl \
                            $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc
 STAMP_$(TOP).congestion := $(TOP_FLOW)/congestion.tcl $(TOP_FLOW)/setup.tcl
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_EARLY_PARTITION_VIEWS) $(BUILD)/stamps/$(TOP).floorplan.sha
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_PARTITION_VIEWS) $(BUILD)/stamps/$(TOP).floorplan.sha
 	$(call top_stage,floorplan.tcl,,$@)
 
 $(TOP_BUILD)/3_partitions.odb: $(TOP_BUILD)/2_floorplan.odb $(BUILD)/stamps/$(TOP).partitions.sha
@@ -113,9 +86,9 @@ $(TOP_BUILD)/reports/6_congestion.rpt: $(TOP_BUILD)/6_place.odb $(BUILD)/stamps/
 	  2>&1 | tee $(TOP_BUILD)/logs/congestion.log
 
 # Clock trees to GDS, with the common stages after the tree
-STAMP_$(TOP).cts   := $(TOP_FLOW)/cts.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
+STAMP_$(TOP).cts   := $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/balance.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
                       $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc
-STAMP_$(TOP).grt   := flow/common/grt.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
+STAMP_$(TOP).grt   := flow/common/grt.tcl $(TOP_FLOW)/balance.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
                       $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc
 STAMP_$(TOP).route := flow/common/route.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl
 STAMP_$(TOP).extract := flow/common/extract.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl
@@ -128,10 +101,6 @@ EXTRA_GDS_$(TOP)  := $(BUILD)/ccu_bank/9_final.gds $(BUILD)/ccu_drain/9_final.gd
 
 $(TOP_BUILD)/9_final.gds: $(BUILD)/ccu_bank/9_final.gds $(BUILD)/ccu_drain/9_final.gds
 
-# The tree, global and detailed route read the early views, the final
-# stage and any ECO the routed ones
-$(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/8_grt.odb $(TOP_BUILD)/9_route.odb: export VIEWS_DIR := $(CURDIR)/$(TOP_EARLY_VIEWS)
-$(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_final.odb: $(TOP_PARTITION_VIEWS)
 
 cts-$(TOP): $(TOP_BUILD)/7_cts.odb
 grt-$(TOP): $(TOP_BUILD)/8_grt.odb
@@ -152,4 +121,4 @@ early-$(TOP): $(TOP_BUILD)/6_place.odb
 sources-$(TOP): $(TOP_BUILD)/4_pdn.odb
 	@IN_ODB=$< openroad -no_init -no_splash -exit $(TOP_FLOW)/sources.tcl 2>/dev/null | sed -n '/^sources/,$$p'
 
-.PHONY: views-$(TOP) views-early-$(TOP) eco-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) congestion-$(TOP) early-$(TOP) sources-$(TOP)
+.PHONY: views-$(TOP) eco-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) congestion-$(TOP) early-$(TOP) sources-$(TOP)

@@ -276,30 +276,64 @@ included.
 ``clk_core`` enters at the middle of the corner square's west edge and
 ``clk_noc`` at the south edge, beside the NoC pins. The tree builder makes
 the trees of the top's own registers in the corner square. The five
-partitions' clock pins are taken off ``clk_core`` while it does so and
-are then fed by a trunk of their own. One BUFx12 beside the clock pin
-drives it, and it is buffered in spans of at most 60 um, so that its
-delay lies in its buffers and global route finds what placement
-estimated. A partition's registers are clocked at its pin's arrival plus
-its own insertion delay, which its timing view gives as the middle of
-its minimum and maximum clock tree paths (9.7). BUFx4 stages, 23 to 36 ps
-each, go in at the pins of the nearer partitions until their registers
-meet the farthest's to within half a stage, and the top's registers are
-then delayed to 40 ps after the partitions'. Two more rounds even out
-what the first round's stages moved.
+partitions' clock pins are taken off ``clk_core`` while it does so, and
+are then fed by two trunks from one BUFx12 beside the clock pin.
 
-The 40 ps are useful skew for the bank responses. A partition's launch
-and a top register's capture share no clock path below the port, so the
-5% early and late derates act on both whole latencies, about 65 ps at
-SS for a latency near 500 ps (run T10's record). Paths into the
-partitions had 112 ps of setup to give at global route.
+.. table:: Partition trunks
+
+   ===========  ===========================================================  ==============================
+   Trunk        Path                                                         Branches
+   ===========  ===========================================================  ==============================
+   west         middle of the strip beside ``u_drain``, north to            ``u_drain``, ``u_bank1``,
+                ``u_bank0``'s clock pin                                      ``u_bank0``
+   south        east to ``u_bank2``'s clock pin, down into the strip        ``u_bank2``, ``u_bank3``
+                under the south arm, east to the channel between the
+                banks and north to ``u_bank3``'s clock pin
+   ===========  ===========================================================  ==============================
+
+Each trunk is a chain of BUFx12 stages, each segment of its path cut
+into equal spans of at most 90 um, and each partition's pin is a branch
+of a few microns from the stage beside it. No cell can stand over a
+partition, so the south trunk goes round ``u_bank2`` through the strip
+under it. In run T10 a single span of 100 um across ``u_bank2`` reached
+``u_bank3`` with 350 ps of slew and 100 ps later than its placement
+estimate. Both trunks are about 360 um long, so they have the same
+number of stages.
+
+The tree is sized as follows.
+
+- Slew. Every pin of both trees is held to 80 ps at every corner and
+  mode, by ``set_max_transition -clock_path`` in both modes' constraints,
+  and the clock check measures it on the final layout. A BUFx12 stage
+  takes 30 ps at SS, and a span of 90 um adds about 18 ps of wire delay
+  for a slew near 50 ps. With spans of 55 um the trunk reached
+  ``u_bank0``'s pin at 360 ps (a trial on run T10's placement).
+- Latency. A partition's registers are clocked at its pin's arrival plus
+  its own insertion delay, which its routed timing view gives as the
+  middle of its minimum and maximum clock tree paths (9.7). The farthest
+  partition, ``u_bank0``, sets the target. BUFx4 stages of about 25 ps
+  go in at the pins of the nearer partitions, and at the root of the
+  top's own trees, in three rounds after the tree and two more after
+  global route, on the global route's wires.
+- Skew across partitions. The partitions' registers meet to within half
+  a BUFx4 stage, 12.5 ps, at each balance, and the top's registers are
+  clocked 40 ps after them.
+- Common path. Only the root buffer is common to a partition and the
+  top. The top's registers sit in the corner and the partitions up to
+  360 um away, so no longer common path is possible without delaying
+  every partition. The 5% early and late derates therefore act on the
+  whole latency below the root, about 45 ps on a path between a
+  partition and the top at a latency near 450 ps.
+
+The 40 ps are useful skew for the bank responses, whose derate cost is
+not shared with any clock path. Paths into the partitions had 112 ps of
+setup to give at global route in run T10.
 
 Left to the tree builder, the partitions' pins were macro sinks and the
 top's registers were delayed to between 765 and 880 ps to meet them,
 with 112 ps of spread among the top's own registers and up to 160 ps
-between the top's registers and the partitions' (run T6). The designed
-trunk gave the figures below, at SS with placement parasitics, first
-balanced (run T7) and then with the short spans and the skew (run T10).
+between the top's registers and the partitions' (run T6). The figures
+of the designed trunks are below, at SS.
 
 .. table:: Clock arrival at the top, SS
 
@@ -310,6 +344,11 @@ balanced (run T7) and then with the short spans and the skew (run T10).
    partitions' registers           542 to 577 ps               612 to 630 ps
    top ``clk_noc`` registers       277 ps mean, 256 to 288 ps  not measured
    ==============================  ==========================  ==========================
+
+In run T10 the trunk was one net buffered by the repair, balanced at
+placement estimates against views taken from the partitions' global
+route. Flat timing of its final layout found ``u_bank3``'s registers at
+734.6 ps and ``u_drain``'s at 530.5 ps.
 
 After the tree, the top's scan chains are taken leaf by leaf (10.8),
 which cut the hold buffers from 8,592 to 2,018.

@@ -219,7 +219,45 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# ----------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------
+
+# A partition's view carries one setup and one hold value per pin, taken
+# at the pin's slew limit, so a top net that reaches a partition pin any
+# slower is timed right only here. In run T10 sign-off counted 70 pins
+# over the limit at SS, and 1,757 more inside the partitions went unseen.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits -digits 1
+set text [sta::redirect_string_end]
+set partitions [lmap inst [concat $banks $drains] {get_full_name $inst}]
+set over 0
+set inside 0
+set worst {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    incr over
+    if {[lsearch -exact $partitions [lindex [split $pin /] 0]] >= 0} {
+      incr inside
+    }
+    if {$worst eq "" || $slack < [lindex $worst 3]} {
+      set worst [list $pin $limit $slew $slack]
+    }
+  } elseif {[string match *VIOLATED* $line]} {
+    fail "$where, slew report line not understood: $line"
+  }
+}
+if {$over} {
+  lassign $worst pin limit slew
+  puts [format "FLAT FAIL: %s slew  %d pins over their limit, %d of them in a partition, worst %.1f ps at %s (limit %.1f ps)" \
+    $where $over $inside $slew $pin $limit]
+  incr failures
+} else {
+  puts "FLAT PASS: $where slew  every pin within its limit"
+}
+
 if {$failures} {
+  puts [join [lrange [split [string trim $text] \n] 0 24] \n]
   report_checks -path_delay min_max -slack_max 0 -group_path_count 5 -endpoint_path_count 1 -format end
   report_checks -path_delay min_max -slack_max 0 -digits 1
   exit 1

@@ -49,6 +49,24 @@ foreach {layers adjustment} $layer_adjustments {
 }
 
 # Regions that the settings close or narrow, on every routing layer
+if {[info exists notch_strip]} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
+  }
+  set x0 [expr {[$notch xMin] / $dbu - $notch_strip}]
+  set y0 [expr {[$notch yMin] / $dbu - $notch_strip}]
+  set x1 [expr {[$notch xMin] / $dbu + 0.08}]
+  set y1 [expr {[$notch yMin] / $dbu + 0.08}]
+  lappend region_adjustments \
+    [list $x0 $y0 $x1 [expr {[$die yMax] / $dbu}]] 1.0 \
+    [list $x0 $y0 [expr {[$die xMax] / $dbu}] $y1] 1.0
+}
 if {[info exists region_adjustments]} {
   foreach {box adjustment} $region_adjustments {
     for {set index 2} {$index <= [string range $top_layer 1 end]} {incr index} {
@@ -66,11 +84,37 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/8_grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# The top balances its partitions' clocks again on the routed trunk. In
+# run T10 the routed trunk reached u_bank3 100 ps later than the
+# placement estimate that the tree stage had balanced.
+if {[file exists flow/$level/balance.tcl]} {
+  source flow/$level/balance.tcl
+  find_clock_objects
+  report_arrivals "global route"
+  set target [partition_target]
+  for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    set added [balance_round "global route $round" $target]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$added == 0} {
+      break
+    }
+  }
+  report_arrivals "global route balanced"
+}
+
 # Margins from runs R1 and R2: after detailed route the bank lost 12 ps of
 # setup and two of its nets rose 33 ps over the slew limit, against
 # global-route figures. A hold margin of 20 ps would take most scan paths
 # (4,031 endpoints in the bank), so hold keeps 5 ps.
-repair_design -slew_margin 20 -cap_margin 10
+if {[info exists repeater_spacing]} {
+  set_max_fanout $max_fanout [current_design]
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $repeater_spacing
+} else {
+  repair_design -slew_margin 20 -cap_margin 10
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

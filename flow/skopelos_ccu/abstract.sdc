@@ -10,3 +10,11 @@ create_clock -name clk_core -period 1250 [get_ports clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk_core]
 }
+
+# Setup and hold arcs are single values, taken at this input slew. Setup
+# is taken at the 320 ps limit that every view pin carries, so that it
+# holds for any top net within the limit, and hold at an ideal edge, its
+# own worst case. At an ideal edge u_drain's row3_addr[21] read 322 ps
+# more setup than flat timing in run T10, where its net had 1.6 ns of
+# slew.
+set_input_transition -max 320 [all_inputs -no_clocks]

@@ -36,7 +36,23 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -global_routing
 }
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+set view $views_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# write_timing_model gives the pins no slew limit, so the top's repair
+# and sign-off never checked a net at a partition pin. In run T10 such
+# nets reached 1.75 ns at SS. Every pin gets the kit's 320 ps limit.
+set stream [open $view]
+set text [read $stream]
+close $stream
+set count [regsub -all {\n(\s*)direction : (input|output);} $text \
+  "\n\\1direction : \\2;\n\\1max_transition : 320;" text]
+if {$count == 0} {
+  error "no pin direction found in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
 
 # The outline, the pins and a blockage of every layer that the
 # partition uses. The blockage leaves the die margins open, and the top

@@ -47,33 +47,126 @@ clock_tree_synthesis \
 source flow/common/restitch.tcl
 
 # ----------------------------------------------------------------------
-# Partition trunk
+# Partition trunks
 # ----------------------------------------------------------------------
 
-# One buffer beside the clock pin drives a trunk to the five partitions'
-# pins, buffered along its length like any long clock net. With the
-# repair's own wire length the trunk's buffers stood up to 150 um apart;
-# at global route the last span reached u_bank0's pin with 365 ps of slew
-# at SS and 68 ps later than the placement estimate that the balance
-# below had used, which left bank responses 64.5 ps short of setup at the
-# top's registers (run T9). Spans of at most 60 um keep the trunk's delay
-# in its buffers.
+# A root buffer at the clock pin drives two trunks of BUFx12, one up the
+# strip west of the west arm and one along the strip south of the south
+# arm, with stages at most trunk_span apart. Each partition's pin is a
+# short branch from the trunk buffer beside it. No buffer can stand over
+# a partition, and in run T10 the trunk's span of 100 um across u_bank2
+# reached u_bank3 with 350 ps of slew and 100 ps later than its
+# placement estimate, so the south trunk runs round u_bank2 through the
+# strip under it and rises in the channel to u_bank3's pin.
+#
+# A BUFx12 stage at SS takes 30 ps in the buffer. At spans of 55 um the
+# wire adds 5 ps and the trunk reached u_bank0 at 360 ps (trial on run
+# T10's placement), at 90 um it adds about 18 ps for a slew near 50 ps,
+# within the 80 ps that the constraints allow on clock paths.
+set trunk_span 90.0
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc pin_point {term} {
+  lassign [$term getAvgXY] found x y
+  return [list [um $x] [um $y]]
+}
+
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# One trunk buffer at a point, driving a new net
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Buffers along a path of points, every segment cut into equal spans of
+# at most trunk_span. Returns the net driven at each point after the
+# first.
+proc trunk {name input points} {
+  set nets {}
+  set net $input
+  set count 0
+  lassign [lindex $points 0] x0 y0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set spans  [expr {max(1, int(ceil($length / $::trunk_span)))}]
+    for {set step 1} {$step <= $spans} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($spans)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($spans)}]
+      set net [trunk_buffer ${name}_[incr count] $x $y $net]
+    }
+    lappend nets $net
+    lassign $point x0 y0
+  }
+  return $nets
+}
+
 set port_net [[$block findBTerm clk_core] getNet]
-set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_core_trunk_root]
+set trunk_root [odb::dbInst_create $block $trunk_master clk_core_trunk_root]
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
 $trunk_root setLocation $port_x $port_y
 $trunk_root setPlacementStatus PLACED
 [$trunk_root findITerm A] connect $port_net
-set trunk [odb::dbNet_create $block clk_core_trunk]
-$trunk setSigType CLOCK
-[$trunk_root findITerm Y] connect $trunk
+set root_net [odb::dbNet_create $block clk_core_trunk]
+$root_net setSigType CLOCK
+[$trunk_root findITerm Y] connect $root_net
+set root_point [list [um $port_x] [um $port_y]]
+
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+lassign [box_of u_drain] drain_x0 drain_y0
+lassign [box_of u_bank2] bank2_x0 bank2_y0 bank2_x1
+lassign [box_of u_bank3] bank3_x0 bank3_y0
+foreach name {u_drain u_bank0 u_bank1 u_bank2 u_bank3} {
+  set pin_at($name) [pin_point [[$block findInst $name] findITerm clk_core]]
+}
+
+# West arm: up the middle of the strip beside u_drain
+set west_x [expr {($core_x + $drain_x0) / 2.0}]
+set west_nets [trunk clk_core_west $root_net [list $root_point \
+  [list $west_x [lindex $root_point 1]] \
+  [list $west_x [expr {$drain_y0 - 4.0}]] \
+  [list $west_x [lindex $pin_at(u_bank1) 1]] \
+  [list $west_x [lindex $pin_at(u_bank0) 1]]]]
+set branch(u_drain) [lindex $west_nets 1]
+set branch(u_bank1) [lindex $west_nets 2]
+set branch(u_bank0) [lindex $west_nets 3]
+
+# South arm: to u_bank2's pin, down into the strip under the arm, east
+# to the channel between the banks and up to u_bank3's pin
+set south_y   [expr {($core_y + min($bank2_y0, $bank3_y0)) / 2.0}]
+set bend_x    [expr {$bank2_x0 - 4.0}]
+set channel_x [expr {($bank2_x1 + $bank3_x0) / 2.0}]
+set south_nets [trunk clk_core_south $root_net [list $root_point \
+  [list $bend_x [lindex $pin_at(u_bank2) 1]] \
+  [list $bend_x $south_y] \
+  [list $channel_x $south_y] \
+  [list $channel_x [lindex $pin_at(u_bank3) 1]]]]
+set branch(u_bank2) [lindex $south_nets 0]
+set branch(u_bank3) [lindex $south_nets 3]
+
 foreach pin $partition_pins {
-  $pin connect $trunk
+  $pin connect $branch([[$pin getInst] getName])
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
 
@@ -81,123 +174,24 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------
 
-# A partition's registers are clocked at its pin's arrival plus its own
-# mean insertion delay, the middle of the view's min and max clock tree
-# paths. The nearer partitions get delay buffers at their pins until
-# their registers meet the farthest's, and the top's registers are then
-# delayed to top_skew after them. Two more rounds even out what the
-# first one's buffers moved.
-proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc insertion {master} {
-  set file [open $::views_dir/${master}_slow.lib]
-  set text [read $file]
-  close $file
-  set pattern {pin\("clk_core"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-  if {![regexp $pattern $text match low high]} {
-    error "the view of $master gives no clock tree path on clk_core"
-  }
-  return [expr {($low + $high) / 2.0}]
-}
-
-proc partition_arrival {pin} {
-  set inst [$pin getInst]
-  return [expr {[arrival [$inst getName]/clk_core] + [insertion [[$inst getMaster] getName]]}]
-}
-
-proc top_arrival {} {
-  set total 0.0
-  foreach pin $::top_registers {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $::top_registers]}]
-}
-
-# Adds buffers ahead of one load pin until its arrival has grown by the
-# given delay, to within half of the last buffer's step (a BUFx4 there
-# adds 23 to 30 ps). Each buffer goes in by odb, since insert_buffer
-# stops on this hierarchical netlist.
-proc delay_pin {pin_name delay} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set split [string last / $pin_name]
-  set term [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] \
-              findITerm [string range $pin_name [expr {$split + 1}] end]]
-  lassign [$term getAvgXY] found x y
-  set start [arrival $pin_name]
-  set step 26.0
-  set count 0
-  while {[arrival $pin_name] - $start < $delay - $step / 2.0 && $count < 40} {
-    set before [arrival $pin_name]
-    set name clk_core_delay_[incr ::delay_count]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$term getNet]
-    $term disconnect
-    $term connect $net
-    [$buffer findITerm Y] connect $net
-    estimate_parasitics -placement
-    set step [expr {max(10.0, [arrival $pin_name] - $before)}]
-    incr count
-  }
-  utl::report [format "%s: %d buffers, %.1f ps later (wanted %.1f ps)" \
-    $pin_name $count [expr {[arrival $pin_name] - $start}] $delay]
-}
-set ::delay_count 0
-
-# The top's roots are every load of the clock port but the trunk's
-proc delay_top {delay} {
-  foreach term [$::port_net getITerms] {
-    if {[$term getInst] ne $::trunk_root} {
-      delay_pin [[$term getInst] getName]/[[$term getMTerm] getName] $delay
-    }
-  }
-}
-
-set top_registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set pin [get_pins [$inst getName]/CLK]
-    if {[get_full_name [get_property $pin clocks]] eq "clk_core"} {
-      lappend top_registers [$inst getName]/CLK
-    }
-  }
-}
-
-# The top's registers are clocked 40 ps after the partitions' as useful
-# skew. With no common clock path between a partition's launch and a
-# top capture, the 5% early and late derates cost 65 ps on the bank
-# responses that cross the crossbar's arbiters (run T9), while paths into
-# the partitions kept 112 ps of setup there.
-set top_skew 40.0
-
+# Three rounds on placement estimates; the global route balances again
+# on its wires. The top's registers are clocked top_skew after the
+# partitions' as useful skew: with no common clock path between a
+# partition's launch and a top capture, the 5% early and late derates
+# cost 65 ps on the bank responses that cross the crossbar's arbiters
+# (run T9), while paths into the partitions kept 112 ps of setup there.
+source flow/$level/balance.tcl
+find_clock_objects
+report_arrivals "trunk"
+set target [partition_target]
 for {set round 1} {$round <= 3} {incr round} {
-  set latest [expr {[top_arrival] - $top_skew}]
-  foreach pin $partition_pins {
-    set latest [expr {max($latest, [partition_arrival $pin])}]
+  if {[balance_round $round $target] == 0} {
+    break
   }
-  foreach pin $partition_pins {
-    set late [expr {$latest - [partition_arrival $pin]}]
-    if {$late > 12.0} {
-      delay_pin [[$pin getInst] getName]/clk_core $late
-    }
-  }
-  set late [expr {$latest + $top_skew - [top_arrival]}]
-  if {$late > 12.0} {
-    delay_top $late
-  }
-  foreach pin $partition_pins {
-    utl::report [format "round %d: %s registers at %.1f ps" $round [[$pin getInst] getName] [partition_arrival $pin]]
-  }
-  utl::report [format "round %d: top registers at %.1f ps" $round [top_arrival]]
+  detailed_placement
+  estimate_parasitics -placement
 }
-
-detailed_placement
+report_arrivals "balanced"
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -216,7 +210,8 @@ set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
-repair_design -slew_margin 10 -cap_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repeater_spacing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose

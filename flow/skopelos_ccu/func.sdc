@@ -26,6 +26,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk_core clk_noc}]
 }
 
+# Clock tree slew, at every pin of both trees
+set_max_transition -clock_path 80 [get_clocks {clk_core clk_noc}]
+
 # Functional mode: no shift and no test bypass
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: reset synchronizers in use
@@ -44,6 +47,16 @@ set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_32x46 */fakeram7_64
 if {[llength $srams]} {
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late  -cell_delay 1.10 $srams
+}
+
+# A partition's view gives each output one arc, from its slowest path,
+# which the top also times for hold, and its arcs carry none of the
+# partition's own derate. The views' outputs therefore take twice the
+# early derate. On the drain engine's transmit data this put the view's
+# hold within 2.4 ps of flat timing (run T10), against 10.9 ps without.
+set partitions [get_lib_cells -quiet {*/ccu_bank */ccu_drain}]
+if {[llength $partitions]} {
+  set_timing_derate -early -cell_delay 0.90 $partitions
 }
 
 # ----------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 load_stage
 set block [ord::get_db_block]
@@ -71,7 +72,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # ----------------------------------------------------------------------
 
 buffer_ports
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -max_wire_length $repeater_spacing
 detailed_placement
 optimize_mirroring
 check_placement -verbose

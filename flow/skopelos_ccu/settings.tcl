@@ -5,10 +5,24 @@
 set top_layer     M7
 set supply_layer  M7
 
-# The ECO keeps the top's wires as routed. Its route of two split nets
-# ran 12 min into a stop on an untouched scan pin, and the next pass
-# opened with 2,474 markers (run T10).
-set eco_reroute   0
+# Repeaters on the top's long wires, at most repeater_spacing apart. A
+# BUFx8 at SS (27 ps, 0.67 kohm, 0.82 fF) repeating the platform's signal
+# wire (32.3 ohm/um, 0.173 fF/um) is fastest at spans of 80 to 120 um,
+# 0.70 ps/um, against 0.77 ps/um at 60 um. In run T10 a wire of 947 ps
+# from u_bank3 to u_drain and the bank responses' spans of 100 to 150 um
+# with 117 to 155 ps of slew were left as the default length allowed.
+set repeater_spacing 100
+
+# No net drives more than max_fanout loads after repair. In run T10 the
+# response arbiter's grant reached 41 loads over 68 x 46 um with 509 ps
+# of slew after routing.
+set max_fanout 16
+
+# The ECO routes its split nets again. In run T10 the top was routed with
+# the partitions' early views and the ECO read the routed ones, whose
+# pins and obstructions differ; its route stopped on an untouched scan
+# pin and reopened with 2,474 markers, so that run kept its wires.
+set eco_reroute   1
 
 # The wide M6 and M7 carry the arms' long wires and keep a tenth for
 # detours. With a quarter, the first global route of the clock-tree
@@ -19,13 +33,10 @@ set layer_adjustments {
 }
 
 # The partitions stand 0.54 um inside the L's edges at the notch, and the
-# strips between them and the notch (x 127.40 to 128.20 um along the
-# west side of the notch, y 122.40 to 123.20 um along its south side)
-# are closed to global route on every layer. Open, they drew row nets
-# along them into cells of no capacity at the notch's corner, and the
-# global route of run T8 ended with 2,303 overflow; closed, a trial
-# global route of the same database had none.
-set region_adjustments {
-  {127.40 122.40 128.20 457.11}  1.0
-  {127.40 122.40 330.696 123.20} 1.0
-}
+# strips between them and the notch, from notch_strip um inside its west
+# and south edges to 0.08 um beyond them, are closed to global route on
+# every layer. Open, they drew row nets along them into cells of no
+# capacity at the notch's corner, and the global route of run T8 ended
+# with 2,303 overflow; closed, a trial global route of the same database
+# had none.
+set notch_strip 0.74

@@ -19,6 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk_core clk_noc}]
 }
 
+# Clock tree slew, at every pin of both trees
+set_max_transition -clock_path 80 [get_clocks {clk_core clk_noc}]
+
 # Shift mode: chains selected and clock gates open
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: reset synchronizers bypassed for the tester
@@ -39,6 +42,16 @@ if {[llength $srams]} {
   set_timing_derate -late  -cell_delay 1.10 $srams
 }
 
+# A partition's view gives each output one arc, from its slowest path,
+# which the top also times for hold, and its arcs carry none of the
+# partition's own derate. The views' outputs therefore take twice the
+# early derate. On the drain engine's transmit data this put the view's
+# hold within 2.4 ps of flat timing (run T10), against 10.9 ps without.
+set partitions [get_lib_cells -quiet {*/ccu_bank */ccu_drain}]
+if {[llength $partitions]} {
+  set_timing_derate -early -cell_delay 0.90 $partitions
+}
+
 # ----------------------------------------------------------------------
 # Boundary electrical
 # ----------------------------------------------------------------------
@@ -52,7 +65,7 @@ set_load 10 [get_ports -filter "direction == output" noc_*]
 # ----------------------------------------------------------------------
 
 # The tester drives and strobes every port on its clock. The resets
-# pass their synchronizers in test mode and reach both domains.
+# pass their synchronizers in test mode.
 set core_clock [at_mean_arrival clk_core]
 set noc_clock  [at_mean_arrival clk_noc]
 
@@ -75,6 +88,12 @@ set_input_delay {*}$core_clock -max 500 [get_ports rst_noc_n]
 set_input_delay {*}$core_clock -min 0   [get_ports rst_noc_n]
 set_input_delay {*}$noc_clock  -max 500 -add_delay [get_ports rst_noc_n]
 set_input_delay {*}$noc_clock  -min 0   -add_delay [get_ports rst_noc_n]
+
+# The tester holds rst_noc_n high for the whole shift, and the top's scan
+# shift bench stops on any other value. In test mode the pin reaches flops
+# of both clocks, and the clk_core tree arrives about 430 ps after the
+# clk_noc tree (run T10, SS), so no edge of it could meet hold in both.
+set_case_analysis 1 [get_ports rst_noc_n]
 
 # Chains 13 to 15 hold the top's clk_noc flops and the others clk_core
 # flops, partition chains included.
