@@ -1,5 +1,5 @@
 # ======================================================================
-# abstract.sdc             Clock of a partition for its timing view
+# abstract.sdc             Clocks of a level for its timing view
 # ======================================================================
 
 # No driving cell, load, derate or uncertainty: write_timing_model would
@@ -7,8 +7,13 @@
 # derates and uncertainty to the view.
 create_clock -name clk_core -period 1250 [get_ports clk_core]
 
+# The top's own view for hand-off has the NoC clock too
+if {[llength [get_ports -quiet clk_noc]]} {
+  create_clock -name clk_noc -period 1000 [get_ports clk_noc]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks clk_core]
+  set_propagated_clock [all_clocks]
 }
 
 # Setup and hold arcs are single values, taken at this input slew. Setup

@@ -1,0 +1,362 @@
+.. ======================================================================
+.. integration.rst         Integration of the block in the cluster
+.. ======================================================================
+
+=========================================
+Skopelos-CCU Integration Notes
+=========================================
+
+1 Design
+========
+
+Skopelos-CCU is delivered to the cluster as one hard block,
+``skopelos_ccu``, on an L-shaped outline around the matrix engine's
+notch. The block contains its own four ``ccu_bank`` instances and its
+``ccu_drain`` instance, so the cluster places one cell and routes to one
+set of pins. The core ports face the cores at the block's west edge and
+the NoC ports face the router at its south edge. Supply is taken from
+the cluster grid on the block's M7 straps.
+
+The figures of the outline, the pins, the supply straps and the clock
+latency are those of the routed top of run T10, and they move with every
+routed run of the top. The port budgets, pin order, supply pattern and
+hand-off files follow from the committed constraints and flow.
+
+Two revisions exist. The base revision is the one described in the
+specification. The ECO revision adds the write-limit register
+(section 8) and changes the top's logic alone. Its ports, partitions and
+pin positions are the base revision's.
+
+2 Outline
+=========
+
+2.1 The L
+---------
+
+The die is the L given below by its corners, counter-clockwise from the
+origin, in run T10. The notch is the rectangle from the inner corner
+(128.142, 123.120) to the die's northeast corner, 202.554 x 333.990 um,
+and the L covers 83,513 um2.
+
+.. table:: Die corners, run T10 (um)
+
+   ======  =========  =========
+   Corner  x          y
+   ======  =========  =========
+   1       0.000      0.000
+   2       330.696    0.000
+   3       330.696    123.120
+   4       128.142    123.120
+   5       128.142    457.110
+   6       0.000      457.110
+   ======  =========  =========
+
+The core is 0.54 um (two rows) inside every edge of the L. Nothing of
+the block stands in the notch on any layer, and the block's own
+partitions keep a further 0.54 um from it.
+
+2.2 Abstract
+------------
+
+The kit's technology LEF defines no OVERLAP layer, so the abstract's
+``SIZE`` is the bounding box, 330.696 x 457.110 um, and the L is carried
+by the obstructions. Every layer from the implants to M7 is obstructed
+over the two rectangles of the L, (0, 0) to (128.142, 457.110) and
+(128.142, 0) to (330.696, 123.120) in run T10. The notch and every layer
+above M7 are open. The cluster floorplan must therefore allow the matrix
+engine's box to overlap the bounding box of ``skopelos_ccu`` in the
+notch.
+
+The obstructions also cover the pins, as in the partitions' abstracts.
+Inside the block, the top leaves a band of 0.6 um open on the pin layer
+along every partition edge that carries pins, and the cluster must do
+the same along the block's west and south pin edges (section 3).
+
+2.3 Partitions inside the block
+-------------------------------
+
+The partitions are placed as follows in run T10. They are part of the
+block's layout and netlist and need no placement by the cluster.
+
+.. table:: Partition placement, run T10
+
+   ===========  =============  ======  ====================  ===================
+   Instance     Cell           Orient  Lower left (um)       Size (um)
+   ===========  =============  ======  ====================  ===================
+   ``u_drain``  ``ccu_drain``  R0      25.536, 122.580       102.006 x 105.840
+   ``u_bank1``  ``ccu_bank``   MX      32.346, 240.312       95.256 x 105.840
+   ``u_bank0``  ``ccu_bank``   R0      32.346, 350.496       95.256 x 105.840
+   ``u_bank2``  ``ccu_bank``   R0      127.602, 16.704       95.256 x 105.840
+   ``u_bank3``  ``ccu_bank``   R0      234.738, 16.704       95.256 x 105.840
+   ===========  =============  ======  ====================  ===================
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+All signal pins lie on the two outer edges of the corner square, one on
+every second track, 0.24 um deep. No pin is on an edge that faces the
+notch. The order within each edge is given in the specification,
+section 10.3. The spans below are those of run T10.
+
+.. table:: Pin edges, run T10
+
+   =====  =====  =====  ======================  ====================================================
+   Edge   Layer  Pins   Span (um)               Ports
+   =====  =====  =====  ======================  ====================================================
+   west   M4     724    y 1.056 to 121.848      706 core port bits, ``scan_en``, ``test_mode``,
+                                                11 ``scan_in`` and 5 ``scan_out`` bits
+   west   M6     548    y 1.344 to 122.080      530 core port bits, ``clk_core``, ``rst_core_n``,
+                                                5 ``scan_in`` and 11 ``scan_out`` bits
+   south  M5     604    x 1.152 to 127.032      NoC ports, ``clk_noc``, ``rst_noc_n``
+   =====  =====  =====  ======================  ====================================================
+
+3.2 Clock, reset and test pins
+------------------------------
+
+The clocks enter at the middle of their edges. Their pins and the pins
+beside them are listed below, as placed in run T10.
+
+.. table:: Clock, reset and test pins, run T10
+
+   ==============  =====  =====  =======================
+   Pin             Edge   Layer  Position (um)
+   ==============  =====  =====  =======================
+   ``clk_core``    west   M6     y 61.504 to 61.536
+   ``rst_core_n``  west   M6     y 61.376 to 61.408
+   ``test_mode``   west   M4     y 61.632 to 61.656
+   ``scan_en``     west   M4     y 61.728 to 61.752
+   ``clk_noc``     south  M5     x 64.992 to 65.016
+   ``rst_noc_n``   south  M5     x 64.800 to 64.824
+   ==============  =====  =====  =======================
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+VDD and VSS are pins on the block's M7 straps, which run north over the
+whole L. The block uses no layer above M7. The straps are as follows.
+
+.. table:: Supply straps
+
+   =====  =====  ========  ===========  ====================  ===================
+   Net    Layer  Width     Pitch a net  First strap (um)      Straps (run T10)
+   =====  =====  ========  ===========  ====================  ===================
+   VDD    M7     0.544 um  8.64 um      x 6.588 to 7.132      38
+   VSS    M7     0.544 um  8.64 um      x 2.268 to 2.812      38
+   =====  =====  ========  ===========  ====================  ===================
+
+The straps of the west arm run from y = 0.531 to 456.579 um and those of
+the south arm to y = 123.048 um.
+
+4.2 Feed points
+---------------
+
+The cluster grid is taken to bring each net down on M8 straps that run
+east to west, one a net every 21.6 um, VDD at y = 5.4 + 21.6 k um and
+VSS at y = 16.2 + 21.6 k um. Each M8 strap lands by V7 on every M7 strap
+of its net that it crosses, and those crossings are the feed points of
+the block's IR analysis. ``make sources-skopelos_ccu`` lists them from
+the block's grid. Run T10 had 438 feed points on VDD and 430 on VSS.
+
+The static IR limit of 3% is shared between the levels, with 2.0% for
+the top and 1.0% for each partition (specification, section 10.5). Run
+T10 reached 1.364% in the top and 2.05% in the top and the drain engine
+together. A cluster grid with fewer or other landing points must be
+analysed again with its own points.
+
+5 Clocks
+========
+
+5.1 Clock entry
+---------------
+
+``clk_core`` (1.25 ns) and ``clk_noc`` (1.00 ns) are asynchronous to
+each other. Each is buffered inside the block from its pin, and the
+cluster delivers only the pin. Every crossing between them is inside the
+block and bounded by its own constraints.
+
+5.2 Latency
+-----------
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's port registers, not from the clock pin. The cluster's clock
+must therefore reach the flops on the other side of each port at that
+time, which means balancing its own tree against the block's insertion
+delay. The mean arrivals of run T10's sign-off are listed below.
+
+.. table:: Clock arrival at the port registers, run T10
+
+   ============  ========  ========  ========  ==========================
+   Clock         SS        TT        FF        Spread about the mean, SS
+   ============  ========  ========  ========  ==========================
+   ``clk_core``  622.9 ps  458.8 ps  362.3 ps  24.8 ps
+   ``clk_noc``   255.9 ps  189.2 ps  151.1 ps  8.0 ps
+   ============  ========  ========  ========  ==========================
+
+The Liberty views give each clock pin a minimum and a maximum clock
+tree path. For ``clk_noc`` they span the block's registers, 218.6 to
+261.3 ps (rising, SS) in run T10. For ``clk_core`` they stop at 284.0
+to 434.4 ps and do not reach the port registers. A cluster flow that
+balances to the clock tree paths of its macros must therefore be given
+the arrivals of the table above for ``clk_core``.
+
+6 Port budgets
+==============
+
+Every input is captured in a flop with at most one gate ahead of it, and
+every output is driven from a flop. The cluster is given 500 ps of each
+cycle on both sides of every synchronous port, as listed below.
+
+.. table:: Port budgets
+
+   ==============================================  ==========  ============  ============  ===========
+   Ports                                           Clock       Input delay   Output delay  Output load
+   ==============================================  ==========  ============  ============  ===========
+   ``core<i>_*``                                   clk_core    0 to 500 ps   0 to 500 ps   4 fF
+   ``noc_*``                                       clk_noc     0 to 500 ps   0 to 500 ps   10 fF
+   ``scan_in[k]``, ``scan_out[k]``, k = 0 to 12    clk_core    0 to 500 ps   0 to 500 ps   4 fF
+   ``scan_in[k]``, ``scan_out[k]``, k = 13 to 15   clk_noc     0 to 500 ps   0 to 500 ps   4 fF
+   ``rst_core_n``, ``rst_noc_n``                   none        asynchronous
+   ==============================================  ==========  ============  ============  ===========
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` in the block's constraints.
+The block keeps 1250 - 500 - 35 = 715 ps of a ``clk_core`` cycle and
+1000 - 500 - 30 = 470 ps of a ``clk_noc`` cycle for its side of a port
+path, after the 35 ps and 30 ps of setup uncertainty. The cluster's side
+must fit the 500 ps with its own wire, the far flop and its share of the
+clock skew.
+
+7 Reset and test
+================
+
+7.1 Resets
+----------
+
+``rst_core_n`` and ``rst_noc_n`` are asynchronous and active low, and
+each is synchronized inside the block. The block's constraints bound
+each only to the first flop of its synchronizers, within 1.0 ns. The
+minimum lengths and the behaviour at the ports are given in the
+interface document, sections 7.2 and 7.3. ``rst_noc_n`` is the link
+reset and must be asserted together with the reset of the router port,
+which then keeps the rules of the interface document, section 7.5.
+
+7.2 Scan and test mode
+----------------------
+
+In functional use ``scan_en`` and ``test_mode`` must be held at 0. For
+scan, the tester drives both clocks at 10 ns in phase, sets
+``test_mode`` and ``scan_en`` to 1 and holds ``rst_noc_n`` high for the
+whole shift, because in test mode that pin reaches flops of both clocks.
+The block has 16 chains, chains 0 to 12 on ``clk_core`` and 13 to 15 on
+``clk_noc``, and the longest holds 3,425 flops (specification,
+section 8.6). The shift-mode constraints (section 9) keep the port
+budgets of section 6 against the tester's clocks.
+
+8 ECO revision
+==============
+
+The ECO revision loads the write limit from a configuration packet on
+the receive link. The packet is an ordinary configuration packet with
+the fields below. The base revision drops it and returns its credit.
+
+.. table:: Write-limit packet
+
+   ==================  ============================================
+   Field               Value
+   ==================  ============================================
+   ``noc_rx_kind``     2, configuration
+   ``noc_rx_id``       8
+   ``noc_rx_data``     limit in bits [8:0], other bits ignored
+   reset value         256, after either reset
+   ==================  ============================================
+
+The meaning of the limit, the timing from the packet to the first issue
+decision that uses it, and its order against other packets and resets
+are given in the interface document, section 5.3. The ECO revision has
+the base revision's pins, supply and port budgets, and its clock latency
+is measured again on its own final layout.
+
+9 Hand-off files
+================
+
+9.1 Contents
+------------
+
+Each revision and level has a folder ``handoff/<revision>/<level>`` in
+the build folder, which holds the files below. None of them is
+committed.
+
+.. table:: Hand-off files of one level
+
+   ===============================================  =======================================================================
+   File                                             Content
+   ===============================================  =======================================================================
+   ``<level>.gds``                                  final layout; that of ``skopelos_ccu`` contains the partitions' layouts
+   ``<level>.lef``                                  abstract with pins, supply pins and obstructions (section 2.2)
+   ``<level>_SS.lib``                               timing model at SS, 0.63 V, 100 C
+   ``<level>_TT.lib``                               timing model at TT, 0.70 V, 25 C
+   ``<level>_FF.lib``                               timing model at FF, 0.77 V, 0 C
+   ``<level>.v``                                    final netlist; that of ``skopelos_ccu`` instantiates the partitions
+   ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``  extracted parasitics, one file a corner
+   ``<level>_func.sdc``, ``<level>_shift.sdc``      constraints of the functional and the scan shift mode
+   ===============================================  =======================================================================
+
+The Liberty and SDC files give times in ps and capacitances in fF, as
+the kit's Liberty views do. The SPEF files declare their own units (ns,
+pF and ohm).
+
+The timing models are written by OpenSTA from the routed layout with its
+extracted parasitics and its own clock trees, in a session with one
+corner loaded, because with several corners loaded every model gets the
+slow corner's clock-to-output delays. Their constraints set no driving
+cell, load, derate or uncertainty, which the user of the model applies.
+Setup arcs are taken at an input slew of 320 ps and every pin carries
+the kit's 320 ps slew limit. The models hold no case analysis, so each
+arc is the worse of the two modes. In particular the resets carry setup
+and hold arcs from test mode, where they pass their synchronizers, and
+in functional mode they are to be timed as section 7.1 states.
+
+The flow extracts each layout once, because ASAP7 has one set of
+extraction rules, and the three SPEF files of a level are that one
+extraction. Sign-off extracts with the same rules and via resistances
+and uses one extraction for all three corners as well. The two were
+equal value for value on every level of run T10.
+
+The constraint files are written by OpenSTA from the block's own
+constraints of each mode, read on the final layout with its clock trees
+and parasitics. The block's constraint files read helper procedures of
+the sign-off tool and measure the mean clock arrival at run time, so
+they run only in this project. The written files are plain SDC, which
+any timer can read, with each port budget counted from a named
+reference register near the mean arrival. That register changes with
+every layout, so the files belong to the layout that they came with.
+
+9.2 Build
+---------
+
+The files are built by make from the final databases, as below. Every
+level's files come from its final stage (``9_final.odb`` and the files
+beside it), and the partitions' LEF and Liberty are the routed views
+that the top itself reads.
+
+.. table:: Hand-off targets
+
+   ===================  =====================================================================
+   Target               Action
+   ===================  =====================================================================
+   ``handoff-base``     every file of the three levels of the base revision
+   ``handoff-eco``      every file of the ECO revision's top, and links to the partitions
+   ``handoff``          both
+   ===================  =====================================================================
+
+The build folder is given by ``BUILD``, as for every other target, and
+the logs of the OpenROAD sessions are kept in ``handoff/<revision>/logs``.
+The ECO revision's top is taken from its own final database in
+``eco/skopelos_ccu`` under the build folder. Its ``ccu_bank`` and
+``ccu_drain`` are links to the base revision's folders, and a README
+written by make beside them says so.
