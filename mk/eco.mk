@@ -110,9 +110,10 @@ ECO_LOGS     := $(ECO_TOP)/logs
 ECO_STAGE    := LEVEL=skopelos_ccu BUILD=$(BUILD) THREADS=$(THREADS) ECO_OUT=$(ECO_TOP)
 ECO_PARTS    := $(foreach level,ccu_bank ccu_drain,$(foreach kind,odb v def gds,$(ECO_DIR)/$(level)/9_final.$(kind)))
 
-# Stage script, log name, settings
-eco_openroad = $(ECO_STAGE) $(3) openroad -exit -no_init -threads $(THREADS) -log $(ECO_LOGS)/$(2).log \
-               flow/skopelos_ccu/$(1).tcl > /dev/null || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
+# Stage script, log name, settings. The log takes the console, which
+# holds a script's own error message, unlike openroad -log.
+eco_openroad = $(ECO_STAGE) $(3) openroad -exit -no_init -threads $(THREADS) \
+               flow/skopelos_ccu/$(1).tcl > $(ECO_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO_LOGS)/$(2).log; exit 1; }
 
 # The patched RTL through the top's synthesis, for equivalence
 $(ECO_TOP)/synth.v: $(ECO_SRC)/.applied $(SYNTH_COMMON)
@@ -142,11 +143,15 @@ $(ECO_TOP)/eco_grt.odb: $(ECO_BASE)/9_final.odb $(ECO_TOP)/limit_cone.v flow/sko
 	@mkdir -p $(ECO_LOGS)
 	$(call eco_openroad,eco_limit,eco_limit,CONE=$(ECO_TOP)/limit_cone.v)
 
-$(ECO_TOP)/eco_route.odb: $(ECO_TOP)/eco_grt.odb flow/skopelos_ccu/eco_limit_route.tcl
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/eco_grt.odb flow/skopelos_ccu/eco_limit_route.tcl
 	$(call eco_openroad,eco_limit_route,eco_limit_route)
 
-$(ECO_TOP)/9_final.odb: $(ECO_TOP)/eco_route.odb flow/skopelos_ccu/eco_limit_final.tcl
-	$(call eco_openroad,eco_limit_final,eco_limit_final)
+# Fill, netlist and extraction by the flow's final stage, with the base
+# revision's partition views
+$(ECO_TOP)/9_final.odb: $(ECO_TOP)/9_eco.odb flow/common/final.tcl
+	LEVEL=skopelos_ccu BUILD=$(ECO_DIR) THREADS=$(THREADS) VIEWS_DIR=$(abspath $(ECO_BASE))/views CORNERS="slow fast" \
+	  openroad -exit -no_init -log $(ECO_LOGS)/final.log flow/common/final.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/final.log; exit 1; }
 
 # Timing at SS and FF with the routed partitions' views, before and after
 $(ECO_TOP)/reports/timing_before.rpt: $(ECO_BASE)/9_final.odb flow/skopelos_ccu/eco_limit_timing.tcl
@@ -179,10 +184,17 @@ $(ECO_TOP)/9_final.gds: $(ECO_TOP)/9_final.odb $(ECO_PARTS) flow/common/def_spli
 	! grep -q '^\[ERROR' $(ECO_LOGS)/gds.log
 	mv $(@:.gds=.new.gds) $@
 
+# The patched copy's design description with its sources named by their
+# place in the copy, since sign-off reads a design's paths from the
+# project's root
+$(ECO_DIR)/skopelos_ccu.json: $(ECO_SRC)/.applied
+	sed -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#; s#^( *)"tb"( *)$$#\1"$(ECO_SRC)/tb"\2#' \
+	  $(ECO_SRC)/designs/skopelos_ccu.json > $@
+
 eco-synth: $(ECO_TOP)/synth.v
 eco-grt: $(ECO_TOP)/reports/timing_before.rpt $(ECO_TOP)/reports/timing_grt.rpt
 eco-layout: $(ECO_TOP)/9_final.gds $(ECO_TOP)/reports/timing_before.rpt $(ECO_TOP)/reports/timing_after.rpt
-	@cat $(ECO_TOP)/reports/eco_limit.rpt | sed -n '1,9p'
+	@sed -n '1,8p' $(ECO_TOP)/reports/eco_limit.rpt
 	@grep -h "worst slack" $(ECO_TOP)/reports/timing_before.rpt | sed 's/^/before: /'
 	@grep -h "worst slack" $(ECO_TOP)/reports/timing_after.rpt | sed 's/^/after:  /'
 
@@ -191,9 +203,9 @@ eco-scan-shift: $(ECO_TOP)/9_final.odb $(ECO_PARTS)
 	@$(MAKE) --no-print-directory scan-shift-skopelos_ccu BUILD=$(ECO_DIR) THREADS=$(THREADS)
 
 # Sign-off of the ECO top, and of the partitions shown unchanged
-eco-signoff: $(ECO_TOP)/9_final.gds $(ECO_TOP)/synth.v
-	signoff run signoff/eco/skopelos_ccu.toml --out $(BUILD)/signoff/eco_skopelos_ccu
-	signoff run signoff/eco/ccu_bank.toml --out $(BUILD)/signoff/eco_ccu_bank
-	signoff run signoff/eco/ccu_drain.toml --out $(BUILD)/signoff/eco_ccu_drain
+eco-signoff: $(ECO_TOP)/9_final.gds $(ECO_TOP)/synth.v $(ECO_DIR)/skopelos_ccu.json
+	signoff run signoff/eco/skopelos_ccu.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco_skopelos_ccu
+	signoff run signoff/eco/ccu_bank.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco_ccu_bank
+	signoff run signoff/eco/ccu_drain.toml -D build=$(BUILD) --out $(BUILD)/signoff/eco_ccu_drain
 
 .PHONY: eco-synth eco-grt eco-layout eco-scan-shift eco-signoff
