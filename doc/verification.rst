@@ -478,53 +478,39 @@ response then leaves with the wrong data, and the reference model and
 the scoreboard both fail the run. In the check before this case was
 added (the sign-off run of R3), the mutant survived every run.
 
-The survivors change no port in any run of these checks. The reasons
-below come from reading the RTL against the runs. They are not proofs,
-and the check's own proof step set none of them aside.
+The checks were repeated on this checkout with no bench file changed
+(run V2). They drew the same mutants, caught the same 29 and 19 at each
+level and left the same six survivors.
+
+No bench case can catch a survivor, because none of them changes a port
+of ``skopelos_ccu`` under the rules of the interface document. Each has
+instead a proof in SBY (section 13), which stands in place of a test
+once it passes. Three pass, and 104 is proved in part. The check still
+counts all six, since its own proof step gives up after about a minute,
+so they stay listed below.
 
 .. table:: Survivors
 
-   ================  ======  ============================================================
-   Level             Mutant  Why no port shows it
-   ================  ======  ============================================================
-   ``skopelos_ccu``  21      The top ties ``issue_limit`` to 256. Sixteen tracker entries
-                             hold at most 128 words, or 144 with the extra word, so the
-                             count never reaches the limit and decides nothing. Only the
-                             drain engine's unit bench drives a limit that the count can
-                             reach.
-   ``skopelos_ccu``  104     Every reset edge loads cycle 3's request flag from the head,
-                             which is empty from the second reset edge on, so the request
-                             in cycle 3 is invalid at the end of any reset of two or more
-                             cycles whatever ``c3_taken`` holds. The bank's reset is the
-                             core domain's ready flag, which stays low until the flush
-                             acknowledgment has crossed to ``clk_noc`` and back, so it
-                             never lasts one cycle. In the one reset cycle that differs,
-                             cycle 3 only reads the tag SRAM, and nothing uses the data.
-   ``ccu_bank``      11      Row 3's enable and data come from bank registers alone, so
-                             the row loads the same value half a cycle early. It is read
-                             for the SRAM write of row 3 and for the answer of a load of
-                             row 3, and neither falls in a cycle that loads it.
-   ``ccu_bank``      92      The extra tag read comes only in a cycle with no request at
-                             the pins, none held, none in cycle 3 and no tag write or row
-                             reader read. In the next cycle cycle 3 holds no request, the
-                             row reader captures no tag, and the row queue lands no item
-                             whose tag comes from the SRAM, so no decision uses the data.
-   ``ccu_drain``     28      After reset the store is empty and an entry of the flop
-                             array is read only as the item after the staged head, while
-                             the store holds two or more items. Both were written after
-                             the reset, so no entry from before it is read. The staging
-                             store case backs 128 flits up against 16 tracker entries and
-                             64 staging places, so the store is full when its reset
-                             comes.
-   ``ccu_drain``     103     The extra read comes only when the store is empty, or when
-                             its loaded head leaves as its last item. The write is the
-                             same in those cycles, and in the next cycle the staged head
-                             is not loaded, so the decision does not use the read data.
-   ================  ======  ============================================================
+   ================  ======  ===================================  ==============================  ==========================
+   Level             Mutant  Change                               Proof                           Run V2
+   ================  ======  ===================================  ==============================  ==========================
+   ``skopelos_ccu``  21      bit 0 of one partial sum of the      ``ccu_drain_limit``             undecided, caught in the
+                             flit register's word count stuck                                     ECO revision
+                             at 1
+   ``skopelos_ccu``  104     reset of ``c3_taken`` lost in        ``ccu_link_reset_length`` and   reset length proved, bank
+                             bank 3                               ``ccu_bank_pair.mutant104``     proof open
+   ``ccu_bank``      11      clock of MSHR line buffer row 3      ``ccu_bank_mshr_pair``          proved
+                             inverted in its clock gate
+   ``ccu_bank``      92      tag SRAM enabled in every cycle      ``ccu_bank_pair.mutant92``      open
+   ``ccu_drain``     28      staging flop array not loaded in     ``ccu_drain_stage.mutant28``    proved
+                             reset
+   ``ccu_drain``     103     staging SRAM read whenever the       ``ccu_drain_stage.mutant103``   proved
+                             decision admits the head
+   ================  ======  ===================================  ==============================  ==========================
 
 By the top-level bench alone the drain engine's mutants reach 25 of 30,
 short of the 26 that a release counts without the extra bench (the note
-of the drain engine's check in run V1).
+of the drain engine's check in runs V1 and V2).
 
 The coverage check of each level (``signoff run signoff/NAME.toml --only
 bench,coverage``, run V1) gave the figures
@@ -593,3 +579,196 @@ passes only when the bench reports ``core<i>_req_ready`` unknown. Note
 that Icarus takes the else branch of an ``if`` on an unknown reset, so a
 flop that reloads a known value every cycle hides a missing reset from
 this check.
+
+12 ECO revision
+===============
+
+The ECO revision drives ``issue_limit`` from the write limit register
+of the interface document, section 5.3. Its RTL, reference model and
+bench changes are kept as one patch, ``eco/write_limit.patch``, so that
+the checkout itself stays the base revision. ``make eco-sim`` copies
+``rtl/``, ``tb/``, ``model/`` and the file lists to the build folder,
+applies the patch and runs every top-level run on the copy, the two
+limit runs included. The reference model loads the limit from the same
+packet at the same ``clk_core`` edge as the decoder, and its port trace
+is compared as in section 1. ``make eco-check`` only checks that the
+patch still applies to the checkout, and ``make eco-check-fails`` shows
+it failing on a copy whose decoder differs in one context line.
+
+The runs that the ECO revision adds are listed below. The count reaches
+the limits 0, 7, 8 and 64. The limits 143 and 144 lie on either side of
+16 writes counted at nine words each, which is how mutant 21 of the top
+counts them (section 9), and 511 is the largest limit.
+
+.. table:: ECO revision runs
+
+   ==============  =============================================================  ================================
+   Run             Content                                                        Plusargs
+   ==============  =============================================================  ================================
+   limit           the limit from reset, then 0, 7, 8, 64, 143, 144 and 511. At   ``+test=limit +seed=8``
+                   each, 32 full lines are released with acknowledgments held,
+                   then 400 cycles of mostly partial stores and releases run
+                   with answer latencies of 2 to 20 ns
+   limit_change    a release of 256 full lines, with the limit lowered to 16      ``+test=limit_change +seed=9``
+                   and 0 and raised to 9, 64 and 256 in mid-drain. The limit
+                   lowered to 24 behind 16 held writes. Packets raising the
+                   limit from 8 to 64 and lowering it again, at 24 offsets
+                   in a drain. The limit after a core reset and after a link
+                   reset, and a packet sent during a core reset
+   ==============  =============================================================  ================================
+
+Two checks are added. With acknowledgments held, the number of full
+writes sent must equal the last column of the interface document's
+table of write limits, and 3 once the 16 writes held ahead of a limit of
+24 have been answered. At ``noc_tx`` every write must keep the port rule
+of section 5.3 of that document, counted against a bound that follows
+the limit packets at ``noc_rx``. A raised limit enters the bound when
+its packet arrives, a lowered one 60 ``clk_core`` cycles later, and
+either reset restores 256. The check is in ``tb/ccu_tb_limit.svh`` with
+the runs and acts in every run of the revision. The coherence run's
+packet of value 0 to address 8 therefore leaves the limit at 0 for the
+rest of that run, which must still not mark the region table.
+
+The results of ``make eco-sim`` on this checkout are given below. Every
+run compares its port trace with ``ccu_ref`` without a difference.
+``make eco-ref-compare``, the eight random seeds of 100,000 cycles on
+the patched copy, whose packets load random limits now and then, also
+shows no difference.
+
+.. table:: ECO revision results
+
+   ================  ======  ==================================================
+   Run               Result  Figures or notes
+   ================  ======  ==================================================
+   workload          pass    ``load_hit_cycles`` 6, ``drain_flit_permille`` 1001
+   cache             pass
+   drain             pass
+   coherence         pass
+   random collide    pass
+   random wide       pass
+   reset_core        pass
+   reset_noc         pass
+   reset_min         pass
+   limit             pass    full writes held: 16 from reset, 1 at limits 0,
+                             7 and 8, 8 at 64, 16 at 143, 144 and 511
+   limit_change      pass    3 writes after the lowered limit of 24, 16 after
+                             either reset, 8 under a limit of 64 sent during a
+                             core reset
+   ================  ======  ==================================================
+
+The runs were also seen to fail on bad inputs, each on the patched copy
+with the RTL changed by hand. The base revision's RTL, which ignores the
+packet, fails both limit runs on the model comparison and on the port
+rule. A copy whose limit reaches ``u_drain`` one cycle late fails the
+limit_change run on the model comparison. Mutant 21 of the top, which
+the base revision's runs leave alive, fails both runs once the sum in
+the flit register counts a word more in every flit, or in every flit
+whose mask bits 0 and 1 are equal. The mutant check of
+``signoff`` has not been run on the ECO revision. ``make eco-sim-fails``
+repeats the first of these mutant readings.
+
+No port shows the limit's reset value apart from any other value of 128
+or more, because 16 tracker entries never hold more than 128 words.
+
+13 Proofs of the survivors
+==========================
+
+Each proof compares the RTL with a copy that carries one surviving
+mutant. ``formal/mutant_copies.py`` writes the copies into the build
+folder from ``rtl/``, renaming the module and changing exactly one line
+as the check's ``mutants.csv`` describes it, and stops when that line is
+no longer in the RTL. A wrapper in ``formal/`` drives the original and
+the copy from the same inputs and asserts that every output the rest of
+the design uses is equal. The SRAM macros are cut out. Both copies must
+then write the same words at the same addresses. A read returns the
+same word to both when both read the same address in the cycle before,
+and an SRAM that both copies drive alike in every cycle (the bank's
+data SRAM) always returns the same word to both. The wrappers also
+assert the registers of the two copies equal, except where the mutant
+may leave a difference that nothing reads, which makes the proofs
+inductive.
+
+A proof step is one rising edge of ``clk_core``, and the clock gates
+become clock enables (``formalff -declockgate``). Mutant 11 changes a
+clock gate itself, so its proof runs on both edges of a clock that
+toggles at every step. Every register starts at 0 and the reset is low
+for the first two edges, as at power-on. Later resets come at any time
+unless a proof says otherwise. The proofs run in SBY with k-induction in
+``smtbmc`` on z3, and ``make formal`` runs them outside CI. A proof
+passes only on SBY's PASS, and a failed, undecided or timed-out proof
+fails the target.
+
+The proofs and their results in run V2 are listed below. While three of
+them are open, ``make formal`` fails.
+
+.. table:: Proofs
+
+   ==============================  ======  ================================================  =======  ======
+   Proof                           Mutant  Shown                                             Result   Time
+   ==============================  ======  ================================================  =======  ======
+   ``ccu_drain_stage.mutant28``    28      staging store outputs and SRAM pins equal         pass     86 s
+   ``ccu_drain_stage.mutant103``   103     the same, with the copy's extra reads never       pass     90 s
+                                           followed by a loaded head
+   ``ccu_drain_limit``             21      ``fits`` is 1 in every cycle with the top's       open     stopped
+                                           limit of 256, for any word counts
+   ``ccu_link_reset_length``       104     the banks' reset is sampled low at two edges or   pass     1 s
+                                           more
+   ``ccu_bank_pair.mutant104``     104     bank outputs and SRAM writes equal with resets    open     stopped
+                                           of two edges or more
+   ``ccu_bank_pair.mutant92``      92      bank outputs and SRAM writes equal                open     stopped
+   ``ccu_bank_mshr_pair``          11      MSHR outputs equal where the next rising edge     pass     19 s
+                                           samples them
+   ==============================  ======  ================================================  =======  ======
+
+Mutant 21 changes only the word counts of the flit register, which reach
+nothing but the outstanding-word count and the limits that the issue
+decision compares it with. ``ccu_drain_limit`` cuts those counts free
+and asserts that ``fits`` stays 1 whatever they are, because 16 entries
+of at most 15 words never reach 241 and the limit less any count is at
+least 241. Its base case passes, but z3 did not decide the induction
+step. Runs of up to 14 minutes on the word-level model and of 31 minutes
+with ``--syn`` were stopped. The step must show that the count equals
+the sum of the valid entries' words, and such sums are hard for the
+solver. Mutant 21 is therefore caught only in the ECO revision, whose
+limit runs fail on it (section 12). In the base revision it rests on
+the reason that 16 entries hold at most 144 words against a limit of
+256.
+
+Mutant 104 leaves ``c3_taken`` unreset, which matters only when a reset
+of the bank lasts a single edge. ``ccu_link_reset_length`` shows that
+the core domain's ready flag, which is every bank's reset, is sampled
+low at two edges or more, with the link side's acknowledgment cut free
+and in both modes. It assumes that a reset pin, once sampled low, is
+also low at the next edge, which the interface's minimum lengths of
+10 ns and 5 ns more than give. Without that assumption the proof
+fails. In test mode, where the pins drive the resets directly, a pulse
+seen at one edge just after the domain has left reset gives the banks a
+reset of that single edge. ``ccu_bank_pair.mutant104`` then assumes
+resets of two edges or more.
+
+The two proofs of the bank pass their base case, but their induction
+step was not closed in run V2. Each counterexample to it so far began in
+a state that no run reaches, such as a full write buffer taking another
+store, and was removed with one more helper assertion. The last attempt,
+with the helpers now in ``formal/ccu_bank_pair.sv``, was stopped after
+30 minutes without a result. Until both pass, mutants 92 and 104
+rest on reasons read from the RTL. The extra tag read of mutant 92 comes
+only in a cycle in which nothing else uses the tag SRAM, and cycle 3,
+the row reader and the row queue each use a tag only in the cycle after
+a read of their own. With mutant 104, cycle 3's request flag loads from
+the empty head at the second edge of a reset, so cycle 3 holds no
+request at the end of any reset of two edges or more, whatever
+``c3_taken`` holds.
+
+The proof of mutant 11 leaves out the first cycle of a reset, in which
+every row loads. A write of row 3 to the data SRAM in that cycle may
+differ, and so may an answer, which the pipeline drops in reset. The
+reset clears the line's valid and dirty bits, so the written words are
+never read, but that is read from the RTL and not proved. The proof
+also assumes, as the bank connects them, that the pipeline allocates
+only to an idle MSHR and that the data SRAM port grants the MSHR only a
+request it makes.
+
+``make formal-fails`` runs the staging store's proof on a copy whose
+read for the staged head is removed. That proof fails with a
+counterexample, as it must.
