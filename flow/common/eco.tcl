@@ -137,6 +137,65 @@ proc swap_rounds {kind other guard suffix label flavour} {
 # Setup: SLVT on every failing path, round by round
 swap_rounds max min $hold_guard SL setup SLVT
 
+# ----------------------------------------------------------------------
+# Port registers clocked late
+# ----------------------------------------------------------------------
+
+# Sign-off holds the clock of every register at a port within 5% of the
+# period of their mean. In drain run R7 the skid registers at the north
+# pins hung on a leaf at the end of a 51.9 fF branch and came 81.6 ps
+# after the mean at SS. The leaf buffer of each register beyond the
+# guard, and the buffer that drives it, take their SLVT twins, which
+# needs no new wire. Hold is repaired after this.
+set skew_guard [expr {0.05 * 1250.0 - 10.0}]
+
+proc clock_middle {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in {clk_core scan_en test_mode}} continue
+  set port
+}]
+set port_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]
+lappend port_cells {*}[get_fanin -to [all_outputs] -startpoints_only -only_cells]
+set port_clocks [dict create]
+foreach cell $port_cells {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {[llength $pin] == 1} {
+    dict set port_clocks [get_full_name $pin] [lindex $pin 0]
+  }
+}
+set total 0.0
+dict for {name pin} $port_clocks {
+  set total [expr {$total + [clock_middle $pin]}]
+}
+set mean [expr {$total / max(1, [dict size $port_clocks])}]
+
+set clock_swaps [dict create]
+dict for {name pin} $port_clocks {
+  if {[clock_middle $pin] - $mean <= $skew_guard} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^BUF.*_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+      dict set clock_swaps [$inst getName] $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+dict for {name inst} $clock_swaps {
+  swap $inst SL
+}
+utl::report [format "ECO port clocks: %d clock buffers to SLVT, port registers' mean %.1f ps" \
+  [dict size $clock_swaps] $mean]
+
 # Pins over a limit, from the violator report
 proc missing_pins {args} {
   utl::teeStringBegin
@@ -167,6 +226,25 @@ foreach pin_name [missing_pins -max_slew] {
 swap_rounds min max $setup_guard R hold RVT
 
 utl::report "ECO: [dict get $swapped SL] cells to SLVT, [dict get $swapped R] cells to RVT"
+
+# Endpoints that still miss hold, where setup has the guard. On a path of
+# a flop and one inverter whose output also feeds a tight setup path, no
+# cell could take its RVT twin (drain run R7, -3.2 ps at FF). A BUFx2
+# goes in ahead of each such endpoint and is routed with the split nets.
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_pins {}
+# The endpoints are taken first, since a pin's slack query updates the
+# timing and frees the path ends
+set missing [lmap end [find_timing_paths -path_delay min -group_path_count 200 \
+                         -endpoint_path_count 1 -slack_max 0] {get_property $end endpoint}]
+foreach pin $missing {
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup > $setup_guard} {
+    lappend hold_pins $pin
+  } else {
+    utl::warn FLW 4 "ECO: [get_full_name $pin] misses hold with [format %.1f $setup] ps of setup, left as it is"
+  }
+}
 
 # ----------------------------------------------------------------------
 # Buffers on the nets that still miss
@@ -335,7 +413,10 @@ if {![info exists eco_reroute]} {
 if {[dict size $split_nets] && !$eco_reroute} {
   utl::warn FLW 3 "ECO: [dict size $split_nets] nets over a slew or capacitance limit left as routed"
 }
-if {[dict size $split_nets] && $eco_reroute} {
+if {[llength $hold_pins] && !$eco_reroute} {
+  utl::warn FLW 5 "ECO: [llength $hold_pins] endpoints that miss hold left as routed"
+}
+if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
 
@@ -343,6 +424,20 @@ if {[dict size $split_nets] && $eco_reroute} {
     foreach changed [split_net $net] {
       dict set rerouted [$changed getName] $changed
     }
+  }
+
+  foreach pin $hold_pins {
+    set term [sta::sta_to_db_pin $pin]
+    set net  [$term getNet]
+    set location [lmap coordinate [term_centre $term] {expr {double($coordinate) / $units}}]
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+                  -location $location -buffer_name eco_hold -net_name eco_hold]
+    set inst [$block findInst [get_full_name $buffer]]
+    dict set split_buffers [$inst getName] $inst
+    dict set rerouted [$net getName] $net
+    set new_net [[$inst findITerm Y] getNet]
+    dict set rerouted [$new_net getName] $new_net
+    utl::report "ECO hold: [$inst getName] ahead of [get_full_name $pin]"
   }
 
   # Placement of the new buffers alone: every other cell is locked, so

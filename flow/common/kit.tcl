@@ -31,8 +31,7 @@ foreach corner $corners {
     read_liberty {*}$option $kit/lib/NLDM/$sram.lib
   }
 
-  # The top reads the partitions' views of the same corner: early views
-  # (VIEWS_DIR) up to detailed route, the routed partitions' after it
+  # The top reads the routed partitions' views of the same corner
   if {$level eq "skopelos_ccu"} {
     foreach partition {ccu_bank ccu_drain} {
       read_liberty {*}$option $views_dir/${partition}_$corner.lib

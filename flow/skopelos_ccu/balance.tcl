@@ -120,20 +120,22 @@ proc partition_target {} {
 }
 
 # One round on the parasitics that are loaded: every partition is
-# delayed to the target, and the top's registers to top_skew after it.
-# Buffers are only added, so a round never makes a partition earlier.
-# Returns the number of buffers added.
-proc balance_round {round target} {
+# delayed by reach of its distance to the target, and the top's registers
+# likewise toward top_skew after it. Buffers are only added, so a round
+# never makes a partition earlier, and the early rounds stop short: a
+# chain of ten buffers spread out by legalization took 25 to 30 ps more
+# than its count of steps (run T11).
+proc balance_round {round target {reach 1.0}} {
   set added 0
   foreach pin $::partition_pins {
     set name [[$pin getInst] getName]/clk_core
-    set late [expr {$target - [partition_arrival $pin]}]
+    set late [expr {$reach * ($target - [partition_arrival $pin])}]
     for {set i 0} {$i < [step_count $late]} {incr i} {
       add_delay_buffer [term_of $name]
       incr added
     }
   }
-  set late [expr {$target + $::top_skew - [top_arrival]}]
+  set late [expr {$reach * ($target + $::top_skew - [top_arrival])}]
   set count [step_count $late]
   foreach term [$::port_net getITerms] {
     if {[$term getInst] ne $::trunk_root} {

@@ -174,7 +174,7 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------
 
-# Three rounds on placement estimates; the global route balances again
+# Four rounds on placement estimates; the global route balances again
 # on its wires. The top's registers are clocked top_skew after the
 # partitions' as useful skew: with no common clock path between a
 # partition's launch and a top capture, the 5% early and late derates
@@ -184,8 +184,8 @@ source flow/$level/balance.tcl
 find_clock_objects
 report_arrivals "trunk"
 set target [partition_target]
-for {set round 1} {$round <= 3} {incr round} {
-  if {[balance_round $round $target] == 0} {
+foreach {round reach} {1 0.8 2 0.9 3 1.0 4 1.0} {
+  if {[balance_round $round $target $reach] == 0 && $reach == 1.0} {
     break
   }
   detailed_placement

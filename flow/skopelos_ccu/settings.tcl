@@ -6,12 +6,15 @@ set top_layer     M7
 set supply_layer  M7
 
 # Repeaters on the top's long wires, at most repeater_spacing apart. A
-# BUFx8 at SS (27 ps, 0.67 kohm, 0.82 fF) repeating the platform's signal
-# wire (32.3 ohm/um, 0.173 fF/um) is fastest at spans of 80 to 120 um,
-# 0.70 ps/um, against 0.77 ps/um at 60 um. In run T10 a wire of 947 ps
-# from u_bank3 to u_drain and the bank responses' spans of 100 to 150 um
-# with 117 to 155 ps of slew were left as the default length allowed.
-set repeater_spacing 100
+# BUFx8 at SS (27 ps, 0.67 kohm, 0.82 fF) repeating M6 or M7 (12 to 13
+# ohm/um, 0.15 to 0.18 fF/um), where the arms' buses run, is fastest at
+# spans near 140 um, and the repair's own figure for the platform is 151
+# um. In run T10 a wire of 947 ps from u_bank3 to u_drain and bank
+# responses with spans of 150 um and 117 to 155 ps of slew were left
+# unrepeated. At 100 um the repeaters of the west banks' 1,200 wires
+# stood in the strip beside the arm, and a trial global route of run
+# T11's tree overflowed 2,084 times, 1,270 of them in that strip.
+set repeater_spacing 150
 
 # No net drives more than max_fanout loads after repair. In run T10 the
 # response arbiter's grant reached 41 loads over 68 x 46 um with 509 ps
