@@ -239,7 +239,9 @@ for a failure in a sign-off report.
      - ``clk_core`` enters at the corner's west edge. Each partition's
        clock pin is driven early by its insertion delay, and partitions
        and SRAMs hang on the register tree.
-     - flat timing across the hierarchy with hold at FF: not covered yet
+     - ``make flat-timing`` on run T10: hold -9.9 ps at FF and -23.1 ps at
+       SS, so not covered; the clock arrivals flat and through the views
+       agree (runs' record ``flat_T10``)
    * - R22
      - M7 over the drain engine has about 1,200 usable tracks, while the
        buses of the two west-arm banks alone need about 1,208.
@@ -264,7 +266,9 @@ for a failure in a sign-off report.
        the ECO's frozen check.
      - low
      - The ECO's frozen check lists them as removed, with the reason.
-     - sign-off run of the ECO: not covered yet
+     - frozen check of the ECO's trial E1 on run T10's database: PASS,
+       the nine tie cells listed as removed; no sign-off of a routed ECO
+       revision yet
    * - R25
      - A clock gate is clocked at the root side of its subtree, 100 to
        150 ps ahead of its registers. Paths from the bank's request,

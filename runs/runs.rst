@@ -10,8 +10,9 @@ reached. Timing is setup at SS, 0.63 V, 100 C and hold at FF, with 5%
 OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
-R1 and R2, and by ``signoff run`` on the final databases for R3 to R5
-and T10.
+R1 and R2, and by ``signoff run`` on the final databases for R3 to R7
+and T10; T11's are after the tree, with placement parasitics, and E1's
+on T10's extracted parasitics and the changed nets' estimates.
 Overflow is that of the global route, and DRC the detailed router's
 violations at its end. Area is the standard-cell area without taps,
 fill, SRAMs or partitions. The top's WNS is that of ``clk_core``, and
@@ -41,6 +42,10 @@ its ``clk_noc`` figures are in the records.
    T9     top             global route     -83.5           -10.37          +2.5        0         --   see record   top_T8.rst
    R5     ``ccu_bank``    GDS, sign-off    +6.1            0               +3.7        0         0    3,701        bank_R5.rst
    T10    top             GDS, sign-off    -48.5           -0.49           -3.0        0         1    8,469        top_T10.rst
+   R6     ``ccu_bank``    GDS, sign-off    +9.2            0               +1.5        0         0    3,709        partitions_R6_R7.rst
+   R7     ``ccu_drain``   GDS, sign-off    +5.1            0               +1.8        0         0    4,625        partitions_R6_R7.rst
+   T11    top             global route     -98.0 (tree)    -0.16 (tree)    +5.0        open      --   7,461        top_T11.rst
+   E1     top, ECO        global route     -48.5           -0.49           -13.7       --        --   see record   eco_E1.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,
@@ -54,4 +59,8 @@ not a layout.
    V1     ``signoff run signoff/NAME.toml --only mutants``    mutants 29 of 30 and 19 of 20 at every level;
           and ``--only bench,coverage``, every level, after   every bench run passes; 100% of lines and
           the response backlog and staging store cases        branches (the verification document, 9)
+   V2     the same with the synchronizer change, and          the same six survivors; their SBY comparisons:
+          ``make formal`` for the six survivors               bank 11, drain 28 and 103 proved, top 104 in
+                                                              part, bank 92 and top 21 undecided (the
+                                                              verification document, 9 and 13)
    =====  ==================================================  ==============================================

@@ -1,32 +1,32 @@
 name,figure,value
 ccu_bank,bench_drain_flit_permille,1001
 ccu_bank,bench_load_hit_cycles,6
-ccu_bank,cell_area_um2,3701.42
-ccu_bank,core_area_um2,9451.11
-ccu_bank,die_area_um2,10081.9
+ccu_bank,cell_area_um2,3708.6
+ccu_bank,core_area_um2,10015.8
+ccu_bank,die_area_um2,10670.6
 ccu_bank,excepted_endpoints,0
 ccu_bank,exceptions,4
-ccu_bank,hold_slack_ns,0.003678
+ccu_bank,hold_slack_ns,0.001521
 ccu_bank,period_ns,1.25
-ccu_bank,power_mw,17.3771
-ccu_bank,setup_slack_ns,0.00608
+ccu_bank,power_mw,17.3773
+ccu_bank,setup_slack_ns,0.009153
 ccu_bank,synth_cells,25120
 ccu_bank,timed_endpoints,17232
-ccu_bank,wire_length_um,219031
+ccu_bank,wire_length_um,218160
 ccu_drain,bench_drain_flit_permille,1001
 ccu_drain,bench_load_hit_cycles,6
-ccu_drain,cell_area_um2,4558.64
-ccu_drain,core_area_um2,10136.4
-ccu_drain,die_area_um2,10796.3
+ccu_drain,cell_area_um2,4624.81
+ccu_drain,core_area_um2,11185
+ccu_drain,die_area_um2,11879.4
 ccu_drain,excepted_endpoints,0
 ccu_drain,exceptions,4
-ccu_drain,hold_slack_ns,0.003259
+ccu_drain,hold_slack_ns,0.001841
 ccu_drain,period_ns,1.25
-ccu_drain,power_mw,13.7699
-ccu_drain,setup_slack_ns,0.017927
+ccu_drain,power_mw,13.7859
+ccu_drain,setup_slack_ns,0.005095
 ccu_drain,synth_cells,24341
 ccu_drain,timed_endpoints,28744
-ccu_drain,wire_length_um,237998
+ccu_drain,wire_length_um,238594
 skopelos_ccu,bench_drain_flit_permille,1001
 skopelos_ccu,bench_load_hit_cycles,6
 skopelos_ccu,cell_area_um2,8468.56

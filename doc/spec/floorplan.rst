@@ -14,38 +14,46 @@ table names, and they move with the RTL.
 ------------
 
 The core of each partition is sized from its own netlist after the scan
-flops are swapped in, so that standard cells and SRAMs fill the core to
-the utilization target of the requirements. The core is square unless
-the column of SRAMs at the east edge, with a halo above and below each,
-is taller. Heights are rounded up to a multiple of 2.16 um, which is the
-least common multiple of the 0.27 um row height and the 0.048 um M4
-pitch, and widths to the 0.054 um site. The die adds 1.08 um on the west
-and east and 2.16 um on the south and north, which holds the pins and
-keeps the south-east SRAM on the same 2.16 um grid.
+flops are swapped in, so that the routed design, standard cells with
+taps and SRAMs and no fill, fills the core to the utilization target of
+the requirements. The clock tree, scan, taps and repair add to the
+synthesized cells, so the cell area is first grown by each partition's
+measured growth to routing (``cell_growth`` in its settings): 8.5% for
+the bank, from run R5, and 14.3% for the drain engine, from run R4. The
+core is square unless the column of SRAMs at the east edge, with a halo
+above and below each, is taller. Heights are rounded up to a multiple of
+2.16 um, which is the least common multiple of the 0.27 um row height
+and the 0.048 um M4 pitch, and widths to the 0.054 um site. The die adds
+1.08 um on the west and east and 2.16 um on the south and north, which
+holds the pins and keeps the south-east SRAM on the same 2.16 um grid.
+A routed partition must sit within one point of its target
+(``make utilization-LEVEL``).
 
-The outlines are listed below, from runs R3 (bank) and R4 (drain
+The outlines are listed below, from runs R6 (bank) and R7 (drain
 engine), whose netlists are those of the RTL freeze.
 
-.. table:: Partition outlines (bank run R3, drain engine run R4)
+.. table:: Partition outlines (bank run R6, drain engine run R7)
 
-   ==================================  ==============  ==============
-   Item                                ``ccu_bank``    ``ccu_drain``
-   ==================================  ==============  ==============
-   cells after synthesis               25,122          24,342
-   cell area after scan swap (um2)     3,441.8         4,018.8
-   SRAM area (um2)                     1,472.6         1,556.1
-   utilization target                  52%             55%
-   square side (um)                    97.2            100.7
-   SRAM column with halos (um)         99.5            49.0
-   core (um)                           93.10 x 101.52  99.85 x 101.52
-   die (um)                            95.26 x 105.84  102.01 x 105.84
-   cells after placement               24,564          23,947
-   ==================================  ==============  ==============
+   ==================================  ===============  ===============
+   Item                                ``ccu_bank``     ``ccu_drain``
+   ==================================  ===============  ===============
+   cells after synthesis               25,120           24,342
+   cell area after scan swap (um2)     3,441.8          4,018.8
+   growth to routing                   8.5%             14.3%
+   SRAM area (um2)                     1,472.6          1,556.1
+   utilization target                  52%              55%
+   square side (um)                    100.1            105.8
+   SRAM column with halos (um)         99.5             49.0
+   core (um)                           98.66 x 101.52   105.68 x 105.84
+   die (um)                            100.82 x 105.84  107.84 x 110.16
+   routed cells with taps (um2)        3,747.1          4,665.1
+   utilization after routing           52.1%            55.6%
+   ==================================  ===============  ===============
 
 The bank is taller than square because its data SRAM alone is 84.00 um
 high. Its 116 um estimate in the plan assumed 0.26 um2 for each cell,
-and the netlist gives 0.14 um2. Cell counts after placement leave out
-tap cells.
+and the netlist gives 0.14 um2. Runs R3 to R5 were sized for the
+synthesized cells alone and finished at 55.1% and 60.7%.
 
 9.2 SRAMs
 ---------

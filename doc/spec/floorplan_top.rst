@@ -41,24 +41,24 @@ the crossbars and FIFOs are mostly wires. At 60% the placer spread the
 transmit FIFO into the strip beside ``u_drain``, where the global route
 then overflowed.
 
-The outline is listed below, from the partitions' abstracts and the
-top's placed database of run T8; the arm width and corner height are
-the figures of run T2 and were not computed again.
+The outline is listed below, from the partitions' abstracts of runs R6
+and R7 and the top's floorplan and placement of run T11. The die is
+158,634 um2 against the specification's 163,500 um2.
 
-.. table:: Outline
+.. table:: Outline (run T11)
 
    ==========================  ==================  ==========================================
    Item                        Size                Source
    ==========================  ==================  ==========================================
-   ``ccu_bank``                95.26 x 105.84 um   abstract of the routed bank (run R3)
-   ``ccu_drain``               102.01 x 105.84 um  abstract of the routed drain engine (run R4)
-   top cells                   7,287 um2           placed top, taps aside (run T8)
-   arm width                   127.17 um           drain engine and its 25 um strip
-   corner height               121.77 um           top cells at 45%
-   core                        329.62 x 456.03 um  run T8
-   die                         330.70 x 457.11 um  run T8
-   notch                       202.55 x 333.99 um  from (128.142, 123.120) to the die's corner
-   L area                      83,513 um2          die, less the notch (run T8)
+   ``ccu_bank``                100.82 x 105.84 um  abstract of the bank (run R6)
+   ``ccu_drain``               107.84 x 110.16 um  abstract of the drain engine (run R7)
+   top cells                   6,977 um2           synthesized top after scan swap
+   arm width                   132.89 um           drain engine and its 25 um strip
+   corner height               116.91 um           top cells at 45%
+   core                        346.57 x 455.22 um  run T11
+   die                         347.65 x 456.30 um  run T11
+   notch                       213.68 x 338.35 um  from (133.974, 117.948) to the die's corner
+   L area                      86,344 um2          die, less the notch (run T11)
    ==========================  ==================  ==========================================
 
 The notch's obstruction starts 0.54 um beyond the edges of the
@@ -85,20 +85,20 @@ is placed first, so the banks' row paths count toward its pins. With
 the current abstracts every partition is R0 except ``u_bank1``, which is
 MX and has its row pins at its south end.
 
-The spaces between the partitions are listed below.
+The spaces between the partitions are listed below, from run T11.
 
-.. table:: Channels and strips
+.. table:: Channels and strips (run T11)
 
    ==========================  ==========  ==========================================================
    Space                       Width       Reason
    ==========================  ==========  ==========================================================
-   ``u_drain`` to ``u_bank1``  11.92 um    the west banks' row paths run along it to the drain
+   ``u_drain`` to ``u_bank1``  11.89 um    the west banks' row paths run along it to the drain
                                            engine's north pins
    ``u_bank1`` to ``u_bank0``  4.34 um     no pin faces it
    ``u_bank2`` to ``u_bank3``  11.88 um    ``u_bank3``'s pins face it
    strip west of ``u_drain``   25.54 um    at least 25 um, no logic placed
-   strip west of the banks     34.61 um    at least 19 um
-   strip south of the banks    15.88 um    what the corner height leaves under the south arm
+   strip west of the banks     32.62 um    at least 19 um
+   strip south of the banks    11.03 um    what the corner height leaves under the south arm
    ==========================  ==========  ==========================================================
 
 The channel above the drain engine follows from the 332 pins on its
@@ -281,15 +281,14 @@ are then fed by two trunks from one BUFx12 beside the clock pin.
 
 .. table:: Partition trunks
 
-   ===========  ===========================================================  ==============================
-   Trunk        Path                                                         Branches
-   ===========  ===========================================================  ==============================
-   west         middle of the strip beside ``u_drain``, north to            ``u_drain``, ``u_bank1``,
-                ``u_bank0``'s clock pin                                      ``u_bank0``
-   south        east to ``u_bank2``'s clock pin, down into the strip        ``u_bank2``, ``u_bank3``
-                under the south arm, east to the channel between the
-                banks and north to ``u_bank3``'s clock pin
-   ===========  ===========================================================  ==============================
+   =======  ========================================================  ==========================
+   Trunk    Path                                                      Branches
+   =======  ========================================================  ==========================
+   west     up the middle of the strip beside ``u_drain`` to          ``u_drain``, ``u_bank1``,
+            ``u_bank0``'s clock pin                                   ``u_bank0``
+   south    to ``u_bank2``'s clock pin, through the strip under the   ``u_bank2``, ``u_bank3``
+            south arm, up the channel to ``u_bank3``'s clock pin
+   =======  ========================================================  ==========================
 
 Each trunk is a chain of BUFx12 stages, each segment of its path cut
 into equal spans of at most 90 um, and each partition's pin is a branch
@@ -362,3 +361,25 @@ leaf by clock leaf, in the order in which the leaves first appear along
 it, and its last flop stays last. Each change of leaf along a chain is a
 hold path across the tree's skew, and the reordering brought the changes
 from 10,588 to 2,229 in run T7.
+
+10.9 Repeaters and fan-out
+--------------------------
+
+Wires between the partitions and the corner run up to 360 um, mostly on
+M5 to M7. They are repeated at most 150 um apart, at placement, after
+the tree and after global route, and no net drives more than 16 loads
+after repair. The spacing is derived from a BUFx8 at SS, with 27 ps of
+intrinsic delay, 0.67 kohm of drive and 0.82 fF of input, on M6 and M7
+(12 to 13 ohm/um and 0.15 to 0.18 fF/um). The delay of a repeated wire
+per micron is least at spans near 140 um and within a few percent of
+it from 100 to 200 um, and the repair's own optimum for the platform is
+151 um. On the platform's mean signal wire (32.3 ohm/um) the optimum
+would be 80 to 120 um, but at 100 um the repeaters of the west banks'
+1,200 wires stood in the strip beside the arm and global route
+overflowed there (run T11).
+
+In run T10, without these limits, a wire of 947 ps ran from ``u_bank3``
+to ``u_drain``, bank responses crossed spans of 150 um with 117 to 155 ps
+of slew, and the response arbiter's grant reached 41 loads over 68 by
+46 um with 509 ps of slew after routing.
+
