@@ -93,8 +93,24 @@ missed after the tree. Hold at FF was +5.0 ps.
 5 Global route
 --------------
 
-Not finished in this session; see the closing lines of the session's
-record in the table of runs.
+The global route of the tree's database ran 55 minutes and was still in
+overflow repair (round 31 of 50) at the session's end, so T11 has no
+global-route result. A trial global route of the same database by the
+congestion script (15 rounds, the notch strips open) ended with 145
+overflow, against 2,084 with repeaters every 100 um::
+
+   M4   814587   305641   37.52%   2 / 0 / 83
+   M6  1062690   262602   24.71%   1 / 0 / 42
+   Total                               145
+
+Of the 145, 75 lay in the strip under the south arm, which the new
+outlines had narrowed to 11.0 um (T10: 15.9 um, no overflow), 25 over
+the west arm's partitions and channels, 19 over the south arm's and 13
+in the west strip. The strip carries the south clock trunk and the part
+of ``u_bank3``'s buses that M6 cannot take over ``u_bank2``, so the
+floorplan now keeps 16.2 um under the south arm, which makes the die
+347.65 x 461.43 um (160,417 um2). The next run of the top (T12) starts
+from that floorplan.
 
 6 Open
 ------

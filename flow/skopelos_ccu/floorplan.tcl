@@ -87,11 +87,14 @@ set channel_bank  4.32
 # ----------------------------------------------------------------------
 
 # The top's logic at 45% utilization, and no lower than a bank with a
-# strip of cell rows under it in the south arm. The crossbars and FIFOs
-# are mostly wires, and at 60% the placer spread them into the strip
-# beside u_drain, which the west banks' buses need whole.
+# strip under it in the south arm. The crossbars and FIFOs are mostly
+# wires, and at 60% the placer spread them into the strip beside
+# u_drain, which the west banks' buses need whole. The strip carries the
+# south clock trunk and the part of u_bank3's buses that M6 cannot take
+# over u_bank2: at 11.0 um, 75 of the 145 overflows left by a trial
+# global route of run T11 lay in it, where run T10 had 15.9 um and none.
 set corner_util 0.45
-set strip_south 4.32
+set strip_south 16.2
 set corner_h [snap_up [expr {max($top_cell_area / $corner_util / $arm_w, $bank_h + $strip_south)}] $row_h]
 
 # ----------------------------------------------------------------------

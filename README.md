@@ -23,8 +23,9 @@ utilization targets: `ccu_bank` gives SIGNOFF PASS (run R6) and
 `ccu_drain` SIGNOFF PASS (run R7). The top's last whole sign-off is
 that of run T10 (SIGNOFF FAIL), on the old outlines. Its new layout
 (run T11), with designed clock trunks, repeaters, a fan-out limit and
-routed partition views, reached global route in this session; after the
-tree one path missed, the core reset into `u_bank0` (-98.0 ps). The
+routed partition views, reached global route in this session, where it
+was still repairing overflow at the end; after the tree one path
+missed, the core reset into `u_bank0` (-98.0 ps). The
 functional ECO revision exists as a patch with its bench runs (11 of 11
 pass) and as a scripted layout stage, tried to global route on run
 T10's database (trial E1); it has no routed database yet. Each open item
@@ -54,7 +55,7 @@ trial's figures only.
 | Hold at FF, 10 ps uncertainty | met | `ccu_bank` +1.5 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R6, R7, T10 | new paths +16.9 ps at FF (E1) |
 | SLVT share | at most 32% of cells | `ccu_bank` 0.14%, `ccu_drain` 0.08%, top 3.50% | R6, R7, T10 | not run |
 | Utilization | bank 52%, drain engine 55% | 52.1% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R6, R7 | partitions unchanged |
-| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 158,634 um2 (top floorplan of T11) | R6, R7, T11 | unchanged |
+| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R6, R7, T11 | unchanged |
 | Channels between partitions | at most 12 um | 11.89 um largest | T11 | unchanged |
 | Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10) | R6, R7, T10 | not routed |
 | Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R6, R7, T10 | not run |
