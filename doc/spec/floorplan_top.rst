@@ -26,7 +26,7 @@ straps. Widths are rounded up to the 0.054 um site and heights to the
    Dimension               Rule
    ======================  ===================================================================
    arm width               max(W\ :sub:`bank` + 19, W\ :sub:`drain` + 25) + 0.048
-   corner height           max(top cell area / (0.45 x arm width), H\ :sub:`bank` + 4.32)
+   corner height           max(top cell area / (0.45 x arm width), H\ :sub:`bank` + 16.2)
    west arm height         corner height + H\ :sub:`drain` + 2 H\ :sub:`bank` + both west
                            channels + 0.144
    south arm width         arm width + 2 W\ :sub:`bank` + south channel + 0.144
@@ -42,10 +42,10 @@ transmit FIFO into the strip beside ``u_drain``, where the global route
 then overflowed.
 
 The outline is listed below, from the partitions' abstracts of runs R6
-and R7 and the top's floorplan and placement of run T11. The die is
-158,634 um2 against the specification's 163,500 um2.
+and R7 and the top's floorplan and placement of run T12. The die is
+160,417 um2 against the specification's 163,500 um2.
 
-.. table:: Outline (run T11)
+.. table:: Outline (run T12)
 
    ==========================  ==================  ==========================================
    Item                        Size                Source
@@ -54,12 +54,18 @@ and R7 and the top's floorplan and placement of run T11. The die is
    ``ccu_drain``               107.84 x 110.16 um  abstract of the drain engine (run R7)
    top cells                   6,977 um2           synthesized top after scan swap
    arm width                   132.89 um           drain engine and its 25 um strip
-   corner height               116.91 um           top cells at 45%
-   core                        346.57 x 455.22 um  run T11
-   die                         347.65 x 456.30 um  run T11
-   notch                       213.68 x 338.35 um  from (133.974, 117.948) to the die's corner
-   L area                      86,344 um2          die, less the notch (run T11)
+   corner height               122.04 um           a bank and the 16.2 um strip under it
+   core                        346.57 x 460.35 um  run T12
+   die                         347.65 x 461.43 um  run T12
+   notch                       213.68 x 338.31 um  from (133.974, 123.120) to the die's corner
+   L area                      88,128 um2          die, less the notch (run T12)
    ==========================  ==================  ==========================================
+
+The strip under the south arm is 16.2 um, where the top's cells at 45%
+would have given 11.0 um (run T11, 158,634 um2 of die). It carries the
+south clock trunk and the part of ``u_bank3``'s buses that M6 cannot
+take over ``u_bank2``, and 75 of the 145 overflows of a trial global
+route of run T11 lay in it at 11.0 um.
 
 The notch's obstruction starts 0.54 um beyond the edges of the
 partitions that face it, so a strip of the top's area runs between them
@@ -85,9 +91,9 @@ is placed first, so the banks' row paths count toward its pins. With
 the current abstracts every partition is R0 except ``u_bank1``, which is
 MX and has its row pins at its south end.
 
-The spaces between the partitions are listed below, from run T11.
+The spaces between the partitions are listed below, from run T12.
 
-.. table:: Channels and strips (run T11)
+.. table:: Channels and strips (run T12)
 
    ==========================  ==========  ==========================================================
    Space                       Width       Reason
@@ -98,7 +104,7 @@ The spaces between the partitions are listed below, from run T11.
    ``u_bank2`` to ``u_bank3``  11.88 um    ``u_bank3``'s pins face it
    strip west of ``u_drain``   25.54 um    at least 25 um, no logic placed
    strip west of the banks     32.62 um    at least 19 um
-   strip south of the banks    11.03 um    what the corner height leaves under the south arm
+   strip south of the banks    16.20 um    the south trunk and u_bank3's buses that M6 cannot take
    ==========================  ==========  ==========================================================
 
 The channel above the drain engine follows from the 332 pins on its
