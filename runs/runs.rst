@@ -45,6 +45,7 @@ its ``clk_noc`` figures are in the records.
    R6     ``ccu_bank``    GDS, sign-off    +9.2            0               +1.5        0         0    3,709        partitions_R6_R7.rst
    R7     ``ccu_drain``   GDS, sign-off    +5.1            0               +1.8        0         0    4,625        partitions_R6_R7.rst
    T11    top             global route     -98.0 (tree)    -0.16 (tree)    +5.0        open      --   7,461        top_T11.rst
+   T12    top             clock tree       -24.4 (tree)    -0.02 (tree)    +5.0        not run   --   see record   top_T11.rst
    E1     top, ECO        global route     -48.5           -0.49           -13.7       --        --   see record   eco_E1.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 

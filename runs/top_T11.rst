@@ -2,8 +2,8 @@
 .. top_T11.rst             Run T11, the top on the new outlines
 .. ======================================================================
 
-Run T11: the top on the partitions' new outlines
-================================================
+Runs T11 and T12: the top on the partitions' new outlines
+=========================================================
 
 Run T11 lays the top out again from its floorplan, around the
 partitions of runs R6 and R7, with the ``u_noc_tx`` synchronizer change
@@ -112,7 +112,25 @@ floorplan now keeps 16.2 um under the south arm, which makes the die
 347.65 x 461.43 um (160,417 um2). The next run of the top (T12) starts
 from that floorplan.
 
-6 Open
+6 Run T12 to the tree
+---------------------
+
+Run T12 starts from the floorplan with the 16.2 um strip and reached
+the tree in this session. Placement repeated 896 nets with 2,042
+buffers. After the tree the partitions' registers were 13.6 ps apart
+and the top's 37 to 50 ps after them, setup was -24.4 ps at SS on the
+same core reset path into ``u_bank0`` and nothing else, hold +5.0 ps at
+FF, with 2,830 hold buffers::
+
+   balanced: u_bank0 registers at 610.9 ps (pin 371.4 ps)
+   balanced: u_bank3 registers at 621.0 ps (pin 381.4 ps)
+   balanced: u_drain registers at 607.4 ps (pin 347.6 ps)
+   balanced: top registers at 657.9 ps
+
+Its global route was not started. Both partitions' views were the
+routed ones from the floorplan on.
+
+7 Open
 ------
 
 - The reset path above needs a register at each partition's

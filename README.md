@@ -24,8 +24,10 @@ utilization targets: `ccu_bank` gives SIGNOFF PASS (run R6) and
 that of run T10 (SIGNOFF FAIL), on the old outlines. Its new layout
 (run T11), with designed clock trunks, repeaters, a fan-out limit and
 routed partition views, reached global route in this session, where it
-was still repairing overflow at the end; after the tree one path
-missed, the core reset into `u_bank0` (-98.0 ps). The
+was still repairing overflow at the end. With a wider strip under the
+south arm, run T12 reached the tree: the partitions' registers within
+13.6 ps of each other, one path missing setup, the core reset into
+`u_bank0` (-24.4 ps at SS, placement parasitics). The
 functional ECO revision exists as a patch with its bench runs (11 of 11
 pass) and as a scripted layout stage, tried to global route on run
 T10's database (trial E1); it has no routed database yet. Each open item
@@ -50,7 +52,7 @@ trial's figures only.
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +9.2 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10), -98.0 ps after the tree in T11 on the core reset into `u_bank0`, missed | R6, R7, T10, T11 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +9.2 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10), -24.4 ps after the tree in T12 on the core reset into `u_bank0`, missed | R6, R7, T10, T12 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
 | `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +48.0 ps in flat timing at SS | T10 | not run |
 | Hold at FF, 10 ps uncertainty | met | `ccu_bank` +1.5 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R6, R7, T10 | new paths +16.9 ps at FF (E1) |
 | SLVT share | at most 32% of cells | `ccu_bank` 0.14%, `ccu_drain` 0.08%, top 3.50% | R6, R7, T10 | not run |
