@@ -485,23 +485,23 @@ level and left the same six survivors.
 No bench case can catch a survivor, because none of them changes a port
 of ``skopelos_ccu`` under the rules of the interface document. Each has
 instead a proof in SBY (section 13), which stands in place of a test
-once it passes. Three pass, and 104 is proved in part. The check still
+once it passes. All six proofs pass (run V3). The check still
 counts all six, since its own proof step gives up after about a minute,
 so they stay listed below.
 
 .. table:: Survivors
 
    ================  ======  ===================================  ==============================  ==========================
-   Level             Mutant  Change                               Proof                           Run V2
+   Level             Mutant  Change                               Proof                           Run V3
    ================  ======  ===================================  ==============================  ==========================
-   ``skopelos_ccu``  21      bit 0 of one partial sum of the      ``ccu_drain_limit``             undecided, caught in the
-                             flit register's word count stuck                                     ECO revision
+   ``skopelos_ccu``  21      bit 0 of one partial sum of the      ``ccu_drain_limit``             proved
+                             flit register's word count stuck
                              at 1
-   ``skopelos_ccu``  104     reset of ``c3_taken`` lost in        ``ccu_link_reset_length`` and   reset length proved, bank
-                             bank 3                               ``ccu_bank_pair.mutant104``     proof open
+   ``skopelos_ccu``  104     reset of ``c3_taken`` lost in        ``ccu_link_reset_length`` and   both proved
+                             bank 3                               ``ccu_bank_pair.mutant104``
    ``ccu_bank``      11      clock of MSHR line buffer row 3      ``ccu_bank_mshr_pair``          proved
                              inverted in its clock gate
-   ``ccu_bank``      92      tag SRAM enabled in every cycle      ``ccu_bank_pair.mutant92``      open
+   ``ccu_bank``      92      tag SRAM enabled in every cycle      ``ccu_bank_pair.mutant92``      proved
    ``ccu_drain``     28      staging flop array not loaded in     ``ccu_drain_stage.mutant28``    proved
                              reset
    ``ccu_drain``     103     staging SRAM read whenever the       ``ccu_drain_stage.mutant103``   proved
@@ -695,28 +695,38 @@ toggles at every step. Every register starts at 0 and the reset is low
 for the first two edges, as at power-on. Later resets come at any time
 unless a proof says otherwise. The proofs run in SBY with k-induction in
 ``smtbmc`` on z3, and ``make formal`` runs them outside CI. A proof
-passes only on SBY's PASS, and a failed, undecided or timed-out proof
-fails the target.
+passes only on SBY's PASS within ``FORMAL_TIMEOUT`` (900 s unless set),
+and a failed, undecided or timed-out proof fails the target.
 
-The proofs and their results in run V2 are listed below. While three of
-them are open, ``make formal`` fails.
+The two proofs of the bank run z3 on a fresh problem for each check,
+with one variable per register and step
+(``smtbmc --unroll z3 -- --noincr``). z3 then substitutes the registers
+that the wrapper asserts equal, so the logic of the two copies becomes
+one expression and only the mutated logic is left to compare. The other
+proofs use the default incremental mode.
+
+Run V3 is ``make formal`` on this checkout, with the proofs run one
+after another beside a place-and-route job on the same machine. The
+proofs and their results in run V3 are listed below, with the time that
+``make formal`` prints for each. All seven pass, and so does
+``make formal``.
 
 .. table:: Proofs
 
    ==============================  ======  ================================================  =======  ======
    Proof                           Mutant  Shown                                             Result   Time
    ==============================  ======  ================================================  =======  ======
-   ``ccu_drain_stage.mutant28``    28      staging store outputs and SRAM pins equal         pass     86 s
-   ``ccu_drain_stage.mutant103``   103     the same, with the copy's extra reads never       pass     90 s
+   ``ccu_drain_stage.mutant28``    28      staging store outputs and SRAM pins equal         pass     44 s
+   ``ccu_drain_stage.mutant103``   103     the same, with the copy's extra reads never       pass     46 s
                                            followed by a loaded head
-   ``ccu_drain_limit``             21      ``fits`` is 1 in every cycle with the top's       open     stopped
+   ``ccu_drain_limit``             21      ``fits`` is 1 in every cycle with the top's       pass     53 s
                                            limit of 256, for any word counts
-   ``ccu_link_reset_length``       104     the banks' reset is sampled low at two edges or   pass     1 s
+   ``ccu_link_reset_length``       104     the banks' reset is sampled low at two edges or   pass     0 s
                                            more
-   ``ccu_bank_pair.mutant104``     104     bank outputs and SRAM writes equal with resets    open     stopped
+   ``ccu_bank_pair.mutant104``     104     bank outputs and SRAM writes equal with resets    pass     103 s
                                            of two edges or more
-   ``ccu_bank_pair.mutant92``      92      bank outputs and SRAM writes equal                open     stopped
-   ``ccu_bank_mshr_pair``          11      MSHR outputs equal where the next rising edge     pass     19 s
+   ``ccu_bank_pair.mutant92``      92      bank outputs and SRAM writes equal                pass     59 s
+   ``ccu_bank_mshr_pair``          11      MSHR outputs equal where the next rising edge     pass     11 s
                                            samples them
    ==============================  ======  ================================================  =======  ======
 
@@ -725,14 +735,30 @@ nothing but the outstanding-word count and the limits that the issue
 decision compares it with. ``ccu_drain_limit`` cuts those counts free
 and asserts that ``fits`` stays 1 whatever they are, because 16 entries
 of at most 15 words never reach 241 and the limit less any count is at
-least 241. Its base case passes, but z3 did not decide the induction
-step. Runs of up to 14 minutes on the word-level model and of 31 minutes
-with ``--syn`` were stopped. The step must show that the count equals
-the sum of the valid entries' words, and such sums are hard for the
-solver. Mutant 21 is therefore caught only in the ECO revision, whose
-limit runs fail on it (section 12). In the base revision it rests on
-the reason that 16 entries hold at most 144 words against a limit of
-256.
+least 241. The induction step must show that the count equals the sum
+of the valid entries' words. Written as one sum of all 16 entries, that
+equation was not decided by z3 in 14 minutes (run V2), nor in 600 s when
+it was repeated for run V3.
+
+The wrapper therefore keeps 16 running sums in registers of its own.
+Sum k holds the words of the valid entries below k. It is reset with
+the drain engine and updated as the count is, less the words that an
+acknowledgment frees below k and plus the words of a write that takes
+an entry below k. The wrapper asserts that each sum equals the one
+below it plus the words of entry k-1 when that entry is valid, and that
+the count equals sum 16. Each link then follows from two neighbouring
+sums, and z3 decides the step in under a minute. The wrapper also
+asserts that the lowest free entry is one-hot or zero and never valid,
+that ``free_any`` is 1 exactly when there is a lowest free entry, and
+that the count limits of both flit register slots and of the staged
+head lie from 241 to 256. No assumption was added.
+
+The same proof with an issue limit of 232, and the limit assertions
+set to match, fails on ``fits`` in its induction step from a count of
+218 against a count limit of 217 (run V3), so the proof does not pass
+whatever the limit. With the limit of 256, mutant 21 changes no issue
+decision of the base revision. The ECO revision's limit runs still
+catch it (section 12).
 
 Mutant 104 leaves ``c3_taken`` unreset, which matters only when a reset
 of the bank lasts a single edge. ``ccu_link_reset_length`` shows that
@@ -746,19 +772,31 @@ seen at one edge just after the domain has left reset gives the banks a
 reset of that single edge. ``ccu_bank_pair.mutant104`` then assumes
 resets of two edges or more.
 
-The two proofs of the bank pass their base case, but their induction
-step was not closed in run V2. Each counterexample to it so far began in
-a state that no run reaches, such as a full write buffer taking another
-store, and was removed with one more helper assertion. The last attempt,
-with the helpers now in ``formal/ccu_bank_pair.sv``, was stopped after
-30 minutes without a result. Until both pass, mutants 92 and 104
-rest on reasons read from the RTL. The extra tag read of mutant 92 comes
-only in a cycle in which nothing else uses the tag SRAM, and cycle 3,
-the row reader and the row queue each use a tag only in the cycle after
-a read of their own. With mutant 104, cycle 3's request flag loads from
-the empty head at the second edge of a reset, so cycle 3 holds no
-request at the end of any reset of two edges or more, whatever
+The two proofs of the bank use the helpers of ``formal/ccu_bank_pair.sv``
+as they stood in run V2, where the induction step was stopped after 30
+minutes in incremental mode. A repeat in that mode for run V3 was
+stopped at 600 s. The helpers assert the registers of the two copies
+equal, except where a mutant may leave a difference that nothing reads,
+and add the facts that the earlier counterexamples to induction broke,
+such as a full write buffer never taking another store. Every one of
+them is proved with the outputs. On one variable per register and step,
+z3 decides the step of mutant 92 in 45 s and that of mutant 104 in
+90 s.
+
+The proofs confirm the reasons read from the RTL. The extra tag read of
+mutant 92 comes only in a cycle in which nothing else uses the tag SRAM,
+and cycle 3, the row reader and the row queue each use a tag only in the
+cycle after a read of their own. With mutant 104, cycle 3's request flag
+loads from the empty head at the second edge of a reset, so cycle 3
+holds no request at the end of any reset of two edges or more, whatever
 ``c3_taken`` holds.
+
+The bank's proof in this mode was also run on a copy of mutant 92 whose
+response data for a store is 1 instead of 0, a difference that reaches
+the port. Its induction step fails on the response queue's entries
+(run V3), so the mode does not pass a bank that differs. This copy and
+the drain engine's limit of 232 were one-off runs and are not kept in
+the checkout.
 
 The proof of mutant 11 leaves out the first cycle of a reset, in which
 every row loads. A write of row 3 to the data SRAM in that cycle may
@@ -771,4 +809,4 @@ request it makes.
 
 ``make formal-fails`` runs the staging store's proof on a copy whose
 read for the staged head is removed. That proof fails with a
-counterexample, as it must.
+counterexample, as it must (run V3).

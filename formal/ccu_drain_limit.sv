@@ -104,25 +104,59 @@ module ccu_drain_limit (
 
   logic [ENTRIES-1:0] valid_entries;
   logic [3:0]         entry_words [ENTRIES];
-  logic [8:0]         tracked_words;
+  logic [3:0]         entry_freed [ENTRIES];
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     assign valid_entries[entry] = dut.g_entry[entry].u_entry.valid;
     assign entry_words[entry]   = dut.g_entry[entry].u_entry.words;
+    assign entry_freed[entry]   = dut.g_entry[entry].u_entry.freed_words;
   end
 
+  // Running sums of the tracker's words
+
+  // Sum k counts the words of the valid entries below k. It is kept in a
+  // register and updated as the count is, so that each link of the chain
+  // is proved from two neighbouring sums. z3 did not decide the count
+  // against one sum of all sixteen entries.
+  logic [3:0]         freed_below [ENTRIES+1];
+  logic [ENTRIES:0]   taken_below;
+  logic [8:0]         words_below [ENTRIES+1];
+
   always_comb begin
-    tracked_words = 9'd0;
+    freed_below[0] = 4'd0;
+    taken_below[0] = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid_entries[entry])
-        tracked_words = tracked_words + {5'd0, entry_words[entry]};
+      freed_below[entry+1] = freed_below[entry] | entry_freed[entry];
+      taken_below[entry+1] = taken_below[entry] | (dut.issue_write & dut.lowest_free[entry]);
+    end
+  end
+
+  assign words_below[0] = 9'd0;
+
+  for (genvar below = 1; below <= ENTRIES; below++) begin : g_below
+    logic [8:0] sum;
+    logic [8:0] entry_sum;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n)
+        sum <= 9'd0;
+      else
+        sum <= sum - {5'd0, freed_below[below]} + (taken_below[below] ? {5'd0, dut.head_words} : 9'd0);
+    end
+
+    assign words_below[below] = sum;
+    assign entry_sum = valid_entries[below-1] ? {5'd0, entry_words[below-1]} : 9'd0;
+
+    always_comb begin
+      if (edges >= 2'd1)
+        assert (words_below[below] == words_below[below-1] + entry_sum);
     end
   end
 
   always_comb begin
     if (edges >= 2'd1) begin
       assert (dut.limit == 9'd256);
-      assert (dut.u_issue.count == tracked_words);
+      assert (dut.u_issue.count == words_below[ENTRIES]);
       assert ((dut.lowest_free & (dut.lowest_free - 1'b1)) == '0);
       assert ((dut.lowest_free & valid_entries) == '0);
       assert (dut.free_any == (dut.lowest_free != '0));

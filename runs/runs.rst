@@ -64,4 +64,7 @@ not a layout.
           ``make formal`` for the six survivors               bank 11, drain 28 and 103 proved, top 104 in
                                                               part, bank 92 and top 21 undecided (the
                                                               verification document, 9 and 13)
+   V3     ``make formal`` with running sums in the limit      every proof of the six survivors passes, the
+          proof and an unrolled engine for the bank's         longest in 103 s; ``make formal-fails`` fails
+          proofs                                              as it must (the verification document, 13)
    =====  ==================================================  ==============================================

@@ -65,7 +65,7 @@ trial's figures only.
 | Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 47.6 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R6, R7, T10 | frozen tree |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R6 sign-off bench | 6 cycles (`make eco-sim`) |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R6 sign-off bench | 1001 (`make eco-sim`) |
-| Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, three proved, one in part, two open | V2 | top mutant 21 caught by the limit runs |
+| Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, all proved (run V3) | V2, V3 | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E1) |
@@ -162,9 +162,6 @@ in `signoff/pending`; the main items:
 - The ECO revision has no routed database: its detailed route needs
   about 30 GB, as the top's, and was not run (trial E1 to global route
   on run T10's database).
-- Mutant proofs: bank 92 and top 21 are undecided, top 104 is proved in
-  part (`make formal` fails while they are open). Top 21 is caught in
-  the ECO revision's limit runs.
 - A core reset can move the transmit FIFO's write pointer by several
   bits at once. If the synchronized `core_up` resolves a cycle after the
   pointer bits, one cycle may show a mixed pointer; this was found by
