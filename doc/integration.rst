@@ -17,10 +17,14 @@ set of pins. The core ports face the cores at the block's west edge and
 the NoC ports face the router at its south edge. Supply is taken from
 the cluster grid on the block's M7 straps.
 
-The figures of the outline, the pins, the supply straps and the clock
-latency are those of the routed top of run T10, and they move with every
-routed run of the top. The port budgets, pin order, supply pattern and
-hand-off files follow from the committed constraints and flow.
+The figures of the outline, the partitions, the pins, the supply straps
+and the feed points are read from the top's floorplan databases of run
+T12, and they hold for every run that keeps that floorplan. The clock
+latency, the IR drop and the other figures that only a routed top gives
+are those of run T10, on its earlier and smaller outline, and will be
+replaced by the figures of the routed run on the floorplan of run T12.
+The port budgets, pin order, supply pattern and hand-off files follow
+from the committed constraints and flow.
 
 Two revisions exist. The base revision is the one described in the
 specification. The ECO revision adds the write-limit register
@@ -34,38 +38,42 @@ pin positions are the base revision's.
 ---------
 
 The die is the L given below by its corners, counter-clockwise from the
-origin, in run T10. The notch is the rectangle from the inner corner
-(128.142, 123.120) to the die's northeast corner, 202.554 x 333.990 um,
-and the L covers 83,513 um2.
+origin, in run T12. The notch is the rectangle from the inner corner
+(133.974, 123.120) to the die's northeast corner, 213.678 x 338.310 um,
+and the L covers 88,127.658 um2.
 
-.. table:: Die corners, run T10 (um)
+.. table:: Die corners, run T12 (um)
 
    ======  =========  =========
    Corner  x          y
    ======  =========  =========
    1       0.000      0.000
-   2       330.696    0.000
-   3       330.696    123.120
-   4       128.142    123.120
-   5       128.142    457.110
-   6       0.000      457.110
+   2       347.652    0.000
+   3       347.652    123.120
+   4       133.974    123.120
+   5       133.974    461.430
+   6       0.000      461.430
    ======  =========  =========
 
-The core is 0.54 um (two rows) inside every edge of the L. Nothing of
-the block stands in the notch on any layer, and the block's own
-partitions keep a further 0.54 um from it.
+The core is 0.54 um (two rows) inside every edge of the L, and its cell
+rows end 0.54 um short of the notch. Nothing of the block stands in the
+notch on any layer. The partitions that face it keep 0.540 um
+(``u_bank0`` and ``u_bank1``), 0.576 um (``u_bank2``) and 0.600 um
+(``u_drain``) from it.
 
 2.2 Abstract
 ------------
 
 The kit's technology LEF defines no OVERLAP layer, so the abstract's
-``SIZE`` is the bounding box, 330.696 x 457.110 um, and the L is carried
+``SIZE`` is the bounding box, 347.652 x 461.430 um, and the L is carried
 by the obstructions. Every layer from the implants to M7 is obstructed
-over the two rectangles of the L, (0, 0) to (128.142, 457.110) and
-(128.142, 0) to (330.696, 123.120) in run T10. The notch and every layer
-above M7 are open. The cluster floorplan must therefore allow the matrix
-engine's box to overlap the bounding box of ``skopelos_ccu`` in the
-notch.
+over the two rectangles of the L, (0, 0) to (133.974, 461.430) and
+(133.974, 0) to (347.652, 123.120) for the outline of run T12. The notch
+and every layer above M7 are open. The cluster floorplan must therefore
+allow the matrix engine's box to overlap the bounding box of
+``skopelos_ccu`` in the notch. The rectangles are derived from the
+outline, because no abstract has yet been written from a routed top on
+it.
 
 The obstructions also cover the pins, as in the partitions' abstracts.
 Inside the block, the top leaves a band of 0.6 um open on the pin layer
@@ -75,20 +83,25 @@ the same along the block's west and south pin edges (section 3).
 2.3 Partitions inside the block
 -------------------------------
 
-The partitions are placed as follows in run T10. They are part of the
-block's layout and netlist and need no placement by the cluster.
+The partitions are placed as follows in run T12. They are part of the
+block's layout and netlist and need no placement by the cluster. The
+bank is 100.818 x 105.840 um and the drain engine 107.838 x 110.160 um.
 
-.. table:: Partition placement, run T10
+.. table:: Partition placement, run T12
 
-   ===========  =============  ======  ====================  ===================
-   Instance     Cell           Orient  Lower left (um)       Size (um)
-   ===========  =============  ======  ====================  ===================
-   ``u_drain``  ``ccu_drain``  R0      25.536, 122.580       102.006 x 105.840
-   ``u_bank1``  ``ccu_bank``   MX      32.346, 240.312       95.256 x 105.840
-   ``u_bank0``  ``ccu_bank``   R0      32.346, 350.496       95.256 x 105.840
-   ``u_bank2``  ``ccu_bank``   R0      127.602, 16.704       95.256 x 105.840
-   ``u_bank3``  ``ccu_bank``   R0      234.738, 16.704       95.256 x 105.840
-   ===========  =============  ======  ====================  ===================
+   ===========  =============  ======  ================  ======================================
+   Instance     Cell           Orient  Origin (um)       Box (um)
+   ===========  =============  ======  ================  ======================================
+   ``u_drain``  ``ccu_drain``  R0      25.536, 122.580   (25.536, 122.580) to (133.374, 232.740)
+   ``u_bank1``  ``ccu_bank``   MX      32.616, 350.472   (32.616, 244.632) to (133.434, 350.472)
+   ``u_bank0``  ``ccu_bank``   R0      32.616, 354.816   (32.616, 354.816) to (133.434, 460.656)
+   ``u_bank2``  ``ccu_bank``   R0      133.434, 16.704   (133.434, 16.704) to (234.252, 122.544)
+   ``u_bank3``  ``ccu_bank``   R0      246.132, 16.704   (246.132, 16.704) to (346.950, 122.544)
+   ===========  =============  ======  ================  ======================================
+
+The origin is the point where the cell's own (0, 0) is placed. For
+``u_bank1``, which is mirrored about the x axis, that is the northwest
+corner of its box, and a DEF placement gives the box's lower left.
 
 3 Pins
 ======
@@ -96,12 +109,13 @@ block's layout and netlist and need no placement by the cluster.
 3.1 Signal pins
 ---------------
 
-All signal pins lie on the two outer edges of the corner square, one on
-every second track, 0.24 um deep. No pin is on an edge that faces the
-notch. The order within each edge is given in the specification,
-section 10.3. The spans below are those of run T10.
+All signal pins lie on the two outer edges of the corner square. They
+are spread evenly over every second track and are 0.24 um deep. No pin
+is on an edge that faces the notch. The order within each edge is given
+in the specification, section 10.3. The spans below are those of run
+T12.
 
-.. table:: Pin edges, run T10
+.. table:: Pin edges, run T12
 
    =====  =====  =====  ======================  ====================================================
    Edge   Layer  Pins   Span (um)               Ports
@@ -110,16 +124,16 @@ section 10.3. The spans below are those of run T10.
                                                 11 ``scan_in`` and 5 ``scan_out`` bits
    west   M6     548    y 1.344 to 122.080      530 core port bits, ``clk_core``, ``rst_core_n``,
                                                 5 ``scan_in`` and 11 ``scan_out`` bits
-   south  M5     604    x 1.152 to 127.032      NoC ports, ``clk_noc``, ``rst_noc_n``
+   south  M5     604    x 1.152 to 132.888      NoC ports, ``clk_noc``, ``rst_noc_n``
    =====  =====  =====  ======================  ====================================================
 
 3.2 Clock, reset and test pins
 ------------------------------
 
 The clocks enter at the middle of their edges. Their pins and the pins
-beside them are listed below, as placed in run T10.
+beside them are listed below, as placed in run T12.
 
-.. table:: Clock, reset and test pins, run T10
+.. table:: Clock, reset and test pins, run T12
 
    ==============  =====  =====  =======================
    Pin             Edge   Layer  Position (um)
@@ -128,8 +142,8 @@ beside them are listed below, as placed in run T10.
    ``rst_core_n``  west   M6     y 61.376 to 61.408
    ``test_mode``   west   M4     y 61.632 to 61.656
    ``scan_en``     west   M4     y 61.728 to 61.752
-   ``clk_noc``     south  M5     x 64.992 to 65.016
-   ``rst_noc_n``   south  M5     x 64.800 to 64.824
+   ``clk_noc``     south  M5     x 67.968 to 67.992
+   ``rst_noc_n``   south  M5     x 67.776 to 67.800
    ==============  =====  =====  =======================
 
 4 Power
@@ -144,14 +158,22 @@ whole L. The block uses no layer above M7. The straps are as follows.
 .. table:: Supply straps
 
    =====  =====  ========  ===========  ====================  ===================
-   Net    Layer  Width     Pitch a net  First strap (um)      Straps (run T10)
+   Net    Layer  Width     Pitch a net  First strap (um)      Straps (run T12)
    =====  =====  ========  ===========  ====================  ===================
-   VDD    M7     0.544 um  8.64 um      x 6.588 to 7.132      38
-   VSS    M7     0.544 um  8.64 um      x 2.268 to 2.812      38
+   VDD    M7     0.544 um  8.64 um      x 6.588 to 7.132      40
+   VSS    M7     0.544 um  8.64 um      x 2.268 to 2.812      40
    =====  =====  ========  ===========  ====================  ===================
 
-The straps of the west arm run from y = 0.531 to 456.579 um and those of
-the south arm to y = 123.048 um.
+The straps of the west arm run from y = 0.531 to 460.899 um and those of
+the south arm from y = 0.531 to 123.048 um. The west arm holds 15 VDD
+and 16 VSS straps and the south arm 25 and 24.
+
+The VSS pin has one more M7 shape in run T12, 0.032 um wide, at x =
+133.824 to 133.856 um from y = 114.220 to 235.468 um. It lies between
+``u_drain`` and the notch, where the top's VSS M6 straps end short of
+the drain engine, and joins those ends and the M5 strap below them to
+the rest of the grid by V6 vias. The cluster grid sees it as part of the
+VSS pin.
 
 4.2 Feed points
 ---------------
@@ -161,12 +183,15 @@ east to west, one a net every 21.6 um, VDD at y = 5.4 + 21.6 k um and
 VSS at y = 16.2 + 21.6 k um. Each M8 strap lands by V7 on every M7 strap
 of its net that it crosses, and those crossings are the feed points of
 the block's IR analysis. ``make sources-skopelos_ccu`` lists them from
-the block's grid. Run T10 had 438 feed points on VDD and 430 on VSS.
+the block's grid. Run T12 has 480 feed points on VDD and 462 on VSS,
+six of the latter on the narrow VSS shape of section 4.1.
 
 The static IR limit of 3% is shared between the levels, with 2.0% for
 the top and 1.0% for each partition (specification, section 10.5). Run
 T10 reached 1.364% in the top and 2.05% in the top and the drain engine
-together. A cluster grid with fewer or other landing points must be
+together, with 438 feed points on VDD and 430 on VSS. These results are
+those of the earlier outline and will be replaced by the routed run's
+figures. A cluster grid with fewer or other landing points must be
 analysed again with its own points.
 
 5 Clocks
@@ -187,7 +212,9 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The cluster's clock
 must therefore reach the flops on the other side of each port at that
 time, which means balancing its own tree against the block's insertion
-delay. The mean arrivals of run T10's sign-off are listed below.
+delay. The mean arrivals of run T10's sign-off are listed below. They
+were measured on the earlier outline and will be replaced by the routed
+run's figures.
 
 .. table:: Clock arrival at the port registers, run T10
 

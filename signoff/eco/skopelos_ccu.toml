@@ -202,6 +202,9 @@ max    = 150
 [power]
 mode = "func"
 sources.VDD = [
+  ["M7", 343.820, 5.400], ["M7", 343.820, 27.000], ["M7", 343.820, 48.600], ["M7", 343.820, 70.200],
+  ["M7", 343.820, 91.800], ["M7", 343.820, 113.400], ["M7", 335.180, 5.400], ["M7", 335.180, 27.000],
+  ["M7", 335.180, 48.600], ["M7", 335.180, 70.200], ["M7", 335.180, 91.800], ["M7", 335.180, 113.400],
   ["M7", 326.540, 5.400], ["M7", 326.540, 27.000], ["M7", 326.540, 48.600], ["M7", 326.540, 70.200],
   ["M7", 326.540, 91.800], ["M7", 326.540, 113.400], ["M7", 317.900, 5.400], ["M7", 317.900, 27.000],
   ["M7", 317.900, 48.600], ["M7", 317.900, 70.200], ["M7", 317.900, 91.800], ["M7", 317.900, 113.400],
@@ -238,82 +241,93 @@ sources.VDD = [
   ["M7", 136.460, 5.400], ["M7", 136.460, 27.000], ["M7", 136.460, 48.600], ["M7", 136.460, 70.200],
   ["M7", 136.460, 91.800], ["M7", 136.460, 113.400], ["M7", 127.820, 5.400], ["M7", 127.820, 27.000],
   ["M7", 127.820, 48.600], ["M7", 127.820, 70.200], ["M7", 127.820, 91.800], ["M7", 127.820, 113.400],
+  ["M7", 127.820, 135.000], ["M7", 127.820, 156.600], ["M7", 127.820, 178.200], ["M7", 127.820, 199.800],
+  ["M7", 127.820, 221.400], ["M7", 127.820, 243.000], ["M7", 127.820, 264.600], ["M7", 127.820, 286.200],
+  ["M7", 127.820, 307.800], ["M7", 127.820, 329.400], ["M7", 127.820, 351.000], ["M7", 127.820, 372.600],
+  ["M7", 127.820, 394.200], ["M7", 127.820, 415.800], ["M7", 127.820, 437.400], ["M7", 127.820, 459.000],
   ["M7", 119.180, 5.400], ["M7", 119.180, 27.000], ["M7", 119.180, 48.600], ["M7", 119.180, 70.200],
   ["M7", 119.180, 91.800], ["M7", 119.180, 113.400], ["M7", 119.180, 135.000], ["M7", 119.180, 156.600],
   ["M7", 119.180, 178.200], ["M7", 119.180, 199.800], ["M7", 119.180, 221.400], ["M7", 119.180, 243.000],
   ["M7", 119.180, 264.600], ["M7", 119.180, 286.200], ["M7", 119.180, 307.800], ["M7", 119.180, 329.400],
   ["M7", 119.180, 351.000], ["M7", 119.180, 372.600], ["M7", 119.180, 394.200], ["M7", 119.180, 415.800],
-  ["M7", 119.180, 437.400], ["M7", 110.540, 5.400], ["M7", 110.540, 27.000], ["M7", 110.540, 48.600],
-  ["M7", 110.540, 70.200], ["M7", 110.540, 91.800], ["M7", 110.540, 113.400], ["M7", 110.540, 135.000],
-  ["M7", 110.540, 156.600], ["M7", 110.540, 178.200], ["M7", 110.540, 199.800], ["M7", 110.540, 221.400],
-  ["M7", 110.540, 243.000], ["M7", 110.540, 264.600], ["M7", 110.540, 286.200], ["M7", 110.540, 307.800],
-  ["M7", 110.540, 329.400], ["M7", 110.540, 351.000], ["M7", 110.540, 372.600], ["M7", 110.540, 394.200],
-  ["M7", 110.540, 415.800], ["M7", 110.540, 437.400], ["M7", 101.900, 5.400], ["M7", 101.900, 27.000],
-  ["M7", 101.900, 48.600], ["M7", 101.900, 70.200], ["M7", 101.900, 91.800], ["M7", 101.900, 113.400],
-  ["M7", 101.900, 135.000], ["M7", 101.900, 156.600], ["M7", 101.900, 178.200], ["M7", 101.900, 199.800],
-  ["M7", 101.900, 221.400], ["M7", 101.900, 243.000], ["M7", 101.900, 264.600], ["M7", 101.900, 286.200],
-  ["M7", 101.900, 307.800], ["M7", 101.900, 329.400], ["M7", 101.900, 351.000], ["M7", 101.900, 372.600],
-  ["M7", 101.900, 394.200], ["M7", 101.900, 415.800], ["M7", 101.900, 437.400], ["M7", 93.260, 5.400],
-  ["M7", 93.260, 27.000], ["M7", 93.260, 48.600], ["M7", 93.260, 70.200], ["M7", 93.260, 91.800],
-  ["M7", 93.260, 113.400], ["M7", 93.260, 135.000], ["M7", 93.260, 156.600], ["M7", 93.260, 178.200],
-  ["M7", 93.260, 199.800], ["M7", 93.260, 221.400], ["M7", 93.260, 243.000], ["M7", 93.260, 264.600],
-  ["M7", 93.260, 286.200], ["M7", 93.260, 307.800], ["M7", 93.260, 329.400], ["M7", 93.260, 351.000],
-  ["M7", 93.260, 372.600], ["M7", 93.260, 394.200], ["M7", 93.260, 415.800], ["M7", 93.260, 437.400],
+  ["M7", 119.180, 437.400], ["M7", 119.180, 459.000], ["M7", 110.540, 5.400], ["M7", 110.540, 27.000],
+  ["M7", 110.540, 48.600], ["M7", 110.540, 70.200], ["M7", 110.540, 91.800], ["M7", 110.540, 113.400],
+  ["M7", 110.540, 135.000], ["M7", 110.540, 156.600], ["M7", 110.540, 178.200], ["M7", 110.540, 199.800],
+  ["M7", 110.540, 221.400], ["M7", 110.540, 243.000], ["M7", 110.540, 264.600], ["M7", 110.540, 286.200],
+  ["M7", 110.540, 307.800], ["M7", 110.540, 329.400], ["M7", 110.540, 351.000], ["M7", 110.540, 372.600],
+  ["M7", 110.540, 394.200], ["M7", 110.540, 415.800], ["M7", 110.540, 437.400], ["M7", 110.540, 459.000],
+  ["M7", 101.900, 5.400], ["M7", 101.900, 27.000], ["M7", 101.900, 48.600], ["M7", 101.900, 70.200],
+  ["M7", 101.900, 91.800], ["M7", 101.900, 113.400], ["M7", 101.900, 135.000], ["M7", 101.900, 156.600],
+  ["M7", 101.900, 178.200], ["M7", 101.900, 199.800], ["M7", 101.900, 221.400], ["M7", 101.900, 243.000],
+  ["M7", 101.900, 264.600], ["M7", 101.900, 286.200], ["M7", 101.900, 307.800], ["M7", 101.900, 329.400],
+  ["M7", 101.900, 351.000], ["M7", 101.900, 372.600], ["M7", 101.900, 394.200], ["M7", 101.900, 415.800],
+  ["M7", 101.900, 437.400], ["M7", 101.900, 459.000], ["M7", 93.260, 5.400], ["M7", 93.260, 27.000],
+  ["M7", 93.260, 48.600], ["M7", 93.260, 70.200], ["M7", 93.260, 91.800], ["M7", 93.260, 113.400],
+  ["M7", 93.260, 135.000], ["M7", 93.260, 156.600], ["M7", 93.260, 178.200], ["M7", 93.260, 199.800],
+  ["M7", 93.260, 221.400], ["M7", 93.260, 243.000], ["M7", 93.260, 264.600], ["M7", 93.260, 286.200],
+  ["M7", 93.260, 307.800], ["M7", 93.260, 329.400], ["M7", 93.260, 351.000], ["M7", 93.260, 372.600],
+  ["M7", 93.260, 394.200], ["M7", 93.260, 415.800], ["M7", 93.260, 437.400], ["M7", 93.260, 459.000],
   ["M7", 84.620, 5.400], ["M7", 84.620, 27.000], ["M7", 84.620, 48.600], ["M7", 84.620, 70.200],
   ["M7", 84.620, 91.800], ["M7", 84.620, 113.400], ["M7", 84.620, 135.000], ["M7", 84.620, 156.600],
   ["M7", 84.620, 178.200], ["M7", 84.620, 199.800], ["M7", 84.620, 221.400], ["M7", 84.620, 243.000],
   ["M7", 84.620, 264.600], ["M7", 84.620, 286.200], ["M7", 84.620, 307.800], ["M7", 84.620, 329.400],
   ["M7", 84.620, 351.000], ["M7", 84.620, 372.600], ["M7", 84.620, 394.200], ["M7", 84.620, 415.800],
-  ["M7", 84.620, 437.400], ["M7", 75.980, 5.400], ["M7", 75.980, 27.000], ["M7", 75.980, 48.600],
-  ["M7", 75.980, 70.200], ["M7", 75.980, 91.800], ["M7", 75.980, 113.400], ["M7", 75.980, 135.000],
-  ["M7", 75.980, 156.600], ["M7", 75.980, 178.200], ["M7", 75.980, 199.800], ["M7", 75.980, 221.400],
-  ["M7", 75.980, 243.000], ["M7", 75.980, 264.600], ["M7", 75.980, 286.200], ["M7", 75.980, 307.800],
-  ["M7", 75.980, 329.400], ["M7", 75.980, 351.000], ["M7", 75.980, 372.600], ["M7", 75.980, 394.200],
-  ["M7", 75.980, 415.800], ["M7", 75.980, 437.400], ["M7", 67.340, 5.400], ["M7", 67.340, 27.000],
-  ["M7", 67.340, 48.600], ["M7", 67.340, 70.200], ["M7", 67.340, 91.800], ["M7", 67.340, 113.400],
-  ["M7", 67.340, 135.000], ["M7", 67.340, 156.600], ["M7", 67.340, 178.200], ["M7", 67.340, 199.800],
-  ["M7", 67.340, 221.400], ["M7", 67.340, 243.000], ["M7", 67.340, 264.600], ["M7", 67.340, 286.200],
-  ["M7", 67.340, 307.800], ["M7", 67.340, 329.400], ["M7", 67.340, 351.000], ["M7", 67.340, 372.600],
-  ["M7", 67.340, 394.200], ["M7", 67.340, 415.800], ["M7", 67.340, 437.400], ["M7", 58.700, 5.400],
-  ["M7", 58.700, 27.000], ["M7", 58.700, 48.600], ["M7", 58.700, 70.200], ["M7", 58.700, 91.800],
-  ["M7", 58.700, 113.400], ["M7", 58.700, 135.000], ["M7", 58.700, 156.600], ["M7", 58.700, 178.200],
-  ["M7", 58.700, 199.800], ["M7", 58.700, 221.400], ["M7", 58.700, 243.000], ["M7", 58.700, 264.600],
-  ["M7", 58.700, 286.200], ["M7", 58.700, 307.800], ["M7", 58.700, 329.400], ["M7", 58.700, 351.000],
-  ["M7", 58.700, 372.600], ["M7", 58.700, 394.200], ["M7", 58.700, 415.800], ["M7", 58.700, 437.400],
+  ["M7", 84.620, 437.400], ["M7", 84.620, 459.000], ["M7", 75.980, 5.400], ["M7", 75.980, 27.000],
+  ["M7", 75.980, 48.600], ["M7", 75.980, 70.200], ["M7", 75.980, 91.800], ["M7", 75.980, 113.400],
+  ["M7", 75.980, 135.000], ["M7", 75.980, 156.600], ["M7", 75.980, 178.200], ["M7", 75.980, 199.800],
+  ["M7", 75.980, 221.400], ["M7", 75.980, 243.000], ["M7", 75.980, 264.600], ["M7", 75.980, 286.200],
+  ["M7", 75.980, 307.800], ["M7", 75.980, 329.400], ["M7", 75.980, 351.000], ["M7", 75.980, 372.600],
+  ["M7", 75.980, 394.200], ["M7", 75.980, 415.800], ["M7", 75.980, 437.400], ["M7", 75.980, 459.000],
+  ["M7", 67.340, 5.400], ["M7", 67.340, 27.000], ["M7", 67.340, 48.600], ["M7", 67.340, 70.200],
+  ["M7", 67.340, 91.800], ["M7", 67.340, 113.400], ["M7", 67.340, 135.000], ["M7", 67.340, 156.600],
+  ["M7", 67.340, 178.200], ["M7", 67.340, 199.800], ["M7", 67.340, 221.400], ["M7", 67.340, 243.000],
+  ["M7", 67.340, 264.600], ["M7", 67.340, 286.200], ["M7", 67.340, 307.800], ["M7", 67.340, 329.400],
+  ["M7", 67.340, 351.000], ["M7", 67.340, 372.600], ["M7", 67.340, 394.200], ["M7", 67.340, 415.800],
+  ["M7", 67.340, 437.400], ["M7", 67.340, 459.000], ["M7", 58.700, 5.400], ["M7", 58.700, 27.000],
+  ["M7", 58.700, 48.600], ["M7", 58.700, 70.200], ["M7", 58.700, 91.800], ["M7", 58.700, 113.400],
+  ["M7", 58.700, 135.000], ["M7", 58.700, 156.600], ["M7", 58.700, 178.200], ["M7", 58.700, 199.800],
+  ["M7", 58.700, 221.400], ["M7", 58.700, 243.000], ["M7", 58.700, 264.600], ["M7", 58.700, 286.200],
+  ["M7", 58.700, 307.800], ["M7", 58.700, 329.400], ["M7", 58.700, 351.000], ["M7", 58.700, 372.600],
+  ["M7", 58.700, 394.200], ["M7", 58.700, 415.800], ["M7", 58.700, 437.400], ["M7", 58.700, 459.000],
   ["M7", 50.060, 5.400], ["M7", 50.060, 27.000], ["M7", 50.060, 48.600], ["M7", 50.060, 70.200],
   ["M7", 50.060, 91.800], ["M7", 50.060, 113.400], ["M7", 50.060, 135.000], ["M7", 50.060, 156.600],
   ["M7", 50.060, 178.200], ["M7", 50.060, 199.800], ["M7", 50.060, 221.400], ["M7", 50.060, 243.000],
   ["M7", 50.060, 264.600], ["M7", 50.060, 286.200], ["M7", 50.060, 307.800], ["M7", 50.060, 329.400],
   ["M7", 50.060, 351.000], ["M7", 50.060, 372.600], ["M7", 50.060, 394.200], ["M7", 50.060, 415.800],
-  ["M7", 50.060, 437.400], ["M7", 41.420, 5.400], ["M7", 41.420, 27.000], ["M7", 41.420, 48.600],
-  ["M7", 41.420, 70.200], ["M7", 41.420, 91.800], ["M7", 41.420, 113.400], ["M7", 41.420, 135.000],
-  ["M7", 41.420, 156.600], ["M7", 41.420, 178.200], ["M7", 41.420, 199.800], ["M7", 41.420, 221.400],
-  ["M7", 41.420, 243.000], ["M7", 41.420, 264.600], ["M7", 41.420, 286.200], ["M7", 41.420, 307.800],
-  ["M7", 41.420, 329.400], ["M7", 41.420, 351.000], ["M7", 41.420, 372.600], ["M7", 41.420, 394.200],
-  ["M7", 41.420, 415.800], ["M7", 41.420, 437.400], ["M7", 32.780, 5.400], ["M7", 32.780, 27.000],
-  ["M7", 32.780, 48.600], ["M7", 32.780, 70.200], ["M7", 32.780, 91.800], ["M7", 32.780, 113.400],
-  ["M7", 32.780, 135.000], ["M7", 32.780, 156.600], ["M7", 32.780, 178.200], ["M7", 32.780, 199.800],
-  ["M7", 32.780, 221.400], ["M7", 32.780, 243.000], ["M7", 32.780, 264.600], ["M7", 32.780, 286.200],
-  ["M7", 32.780, 307.800], ["M7", 32.780, 329.400], ["M7", 32.780, 351.000], ["M7", 32.780, 372.600],
-  ["M7", 32.780, 394.200], ["M7", 32.780, 415.800], ["M7", 32.780, 437.400], ["M7", 24.140, 5.400],
-  ["M7", 24.140, 27.000], ["M7", 24.140, 48.600], ["M7", 24.140, 70.200], ["M7", 24.140, 91.800],
-  ["M7", 24.140, 113.400], ["M7", 24.140, 135.000], ["M7", 24.140, 156.600], ["M7", 24.140, 178.200],
-  ["M7", 24.140, 199.800], ["M7", 24.140, 221.400], ["M7", 24.140, 243.000], ["M7", 24.140, 264.600],
-  ["M7", 24.140, 286.200], ["M7", 24.140, 307.800], ["M7", 24.140, 329.400], ["M7", 24.140, 351.000],
-  ["M7", 24.140, 372.600], ["M7", 24.140, 394.200], ["M7", 24.140, 415.800], ["M7", 24.140, 437.400],
+  ["M7", 50.060, 437.400], ["M7", 50.060, 459.000], ["M7", 41.420, 5.400], ["M7", 41.420, 27.000],
+  ["M7", 41.420, 48.600], ["M7", 41.420, 70.200], ["M7", 41.420, 91.800], ["M7", 41.420, 113.400],
+  ["M7", 41.420, 135.000], ["M7", 41.420, 156.600], ["M7", 41.420, 178.200], ["M7", 41.420, 199.800],
+  ["M7", 41.420, 221.400], ["M7", 41.420, 243.000], ["M7", 41.420, 264.600], ["M7", 41.420, 286.200],
+  ["M7", 41.420, 307.800], ["M7", 41.420, 329.400], ["M7", 41.420, 351.000], ["M7", 41.420, 372.600],
+  ["M7", 41.420, 394.200], ["M7", 41.420, 415.800], ["M7", 41.420, 437.400], ["M7", 41.420, 459.000],
+  ["M7", 32.780, 5.400], ["M7", 32.780, 27.000], ["M7", 32.780, 48.600], ["M7", 32.780, 70.200],
+  ["M7", 32.780, 91.800], ["M7", 32.780, 113.400], ["M7", 32.780, 135.000], ["M7", 32.780, 156.600],
+  ["M7", 32.780, 178.200], ["M7", 32.780, 199.800], ["M7", 32.780, 221.400], ["M7", 32.780, 243.000],
+  ["M7", 32.780, 264.600], ["M7", 32.780, 286.200], ["M7", 32.780, 307.800], ["M7", 32.780, 329.400],
+  ["M7", 32.780, 351.000], ["M7", 32.780, 372.600], ["M7", 32.780, 394.200], ["M7", 32.780, 415.800],
+  ["M7", 32.780, 437.400], ["M7", 32.780, 459.000], ["M7", 24.140, 5.400], ["M7", 24.140, 27.000],
+  ["M7", 24.140, 48.600], ["M7", 24.140, 70.200], ["M7", 24.140, 91.800], ["M7", 24.140, 113.400],
+  ["M7", 24.140, 135.000], ["M7", 24.140, 156.600], ["M7", 24.140, 178.200], ["M7", 24.140, 199.800],
+  ["M7", 24.140, 221.400], ["M7", 24.140, 243.000], ["M7", 24.140, 264.600], ["M7", 24.140, 286.200],
+  ["M7", 24.140, 307.800], ["M7", 24.140, 329.400], ["M7", 24.140, 351.000], ["M7", 24.140, 372.600],
+  ["M7", 24.140, 394.200], ["M7", 24.140, 415.800], ["M7", 24.140, 437.400], ["M7", 24.140, 459.000],
   ["M7", 15.500, 5.400], ["M7", 15.500, 27.000], ["M7", 15.500, 48.600], ["M7", 15.500, 70.200],
   ["M7", 15.500, 91.800], ["M7", 15.500, 113.400], ["M7", 15.500, 135.000], ["M7", 15.500, 156.600],
   ["M7", 15.500, 178.200], ["M7", 15.500, 199.800], ["M7", 15.500, 221.400], ["M7", 15.500, 243.000],
   ["M7", 15.500, 264.600], ["M7", 15.500, 286.200], ["M7", 15.500, 307.800], ["M7", 15.500, 329.400],
   ["M7", 15.500, 351.000], ["M7", 15.500, 372.600], ["M7", 15.500, 394.200], ["M7", 15.500, 415.800],
-  ["M7", 15.500, 437.400], ["M7", 6.860, 5.400], ["M7", 6.860, 27.000], ["M7", 6.860, 48.600],
-  ["M7", 6.860, 70.200], ["M7", 6.860, 91.800], ["M7", 6.860, 113.400], ["M7", 6.860, 135.000],
-  ["M7", 6.860, 156.600], ["M7", 6.860, 178.200], ["M7", 6.860, 199.800], ["M7", 6.860, 221.400],
-  ["M7", 6.860, 243.000], ["M7", 6.860, 264.600], ["M7", 6.860, 286.200], ["M7", 6.860, 307.800],
-  ["M7", 6.860, 329.400], ["M7", 6.860, 351.000], ["M7", 6.860, 372.600], ["M7", 6.860, 394.200],
-  ["M7", 6.860, 415.800], ["M7", 6.860, 437.400],
+  ["M7", 15.500, 437.400], ["M7", 15.500, 459.000], ["M7", 6.860, 5.400], ["M7", 6.860, 27.000],
+  ["M7", 6.860, 48.600], ["M7", 6.860, 70.200], ["M7", 6.860, 91.800], ["M7", 6.860, 113.400],
+  ["M7", 6.860, 135.000], ["M7", 6.860, 156.600], ["M7", 6.860, 178.200], ["M7", 6.860, 199.800],
+  ["M7", 6.860, 221.400], ["M7", 6.860, 243.000], ["M7", 6.860, 264.600], ["M7", 6.860, 286.200],
+  ["M7", 6.860, 307.800], ["M7", 6.860, 329.400], ["M7", 6.860, 351.000], ["M7", 6.860, 372.600],
+  ["M7", 6.860, 394.200], ["M7", 6.860, 415.800], ["M7", 6.860, 437.400], ["M7", 6.860, 459.000],
 ]
 sources.VSS = [
+  ["M7", 133.840, 124.200], ["M7", 133.840, 145.800], ["M7", 133.840, 167.400], ["M7", 133.840, 189.000],
+  ["M7", 133.840, 210.600], ["M7", 133.840, 232.200], ["M7", 339.500, 16.200], ["M7", 339.500, 37.800],
+  ["M7", 339.500, 59.400], ["M7", 339.500, 81.000], ["M7", 339.500, 102.600], ["M7", 330.860, 16.200],
+  ["M7", 330.860, 37.800], ["M7", 330.860, 59.400], ["M7", 330.860, 81.000], ["M7", 330.860, 102.600],
   ["M7", 322.220, 16.200], ["M7", 322.220, 37.800], ["M7", 322.220, 59.400], ["M7", 322.220, 81.000],
   ["M7", 322.220, 102.600], ["M7", 313.580, 16.200], ["M7", 313.580, 37.800], ["M7", 313.580, 59.400],
   ["M7", 313.580, 81.000], ["M7", 313.580, 102.600], ["M7", 304.940, 16.200], ["M7", 304.940, 37.800],
@@ -342,7 +356,11 @@ sources.VSS = [
   ["M7", 149.420, 16.200], ["M7", 149.420, 37.800], ["M7", 149.420, 59.400], ["M7", 149.420, 81.000],
   ["M7", 149.420, 102.600], ["M7", 140.780, 16.200], ["M7", 140.780, 37.800], ["M7", 140.780, 59.400],
   ["M7", 140.780, 81.000], ["M7", 140.780, 102.600], ["M7", 132.140, 16.200], ["M7", 132.140, 37.800],
-  ["M7", 132.140, 59.400], ["M7", 132.140, 81.000], ["M7", 132.140, 102.600], ["M7", 123.500, 16.200],
+  ["M7", 132.140, 59.400], ["M7", 132.140, 81.000], ["M7", 132.140, 102.600], ["M7", 132.140, 124.200],
+  ["M7", 132.140, 145.800], ["M7", 132.140, 167.400], ["M7", 132.140, 189.000], ["M7", 132.140, 210.600],
+  ["M7", 132.140, 232.200], ["M7", 132.140, 253.800], ["M7", 132.140, 275.400], ["M7", 132.140, 297.000],
+  ["M7", 132.140, 318.600], ["M7", 132.140, 340.200], ["M7", 132.140, 361.800], ["M7", 132.140, 383.400],
+  ["M7", 132.140, 405.000], ["M7", 132.140, 426.600], ["M7", 132.140, 448.200], ["M7", 123.500, 16.200],
   ["M7", 123.500, 37.800], ["M7", 123.500, 59.400], ["M7", 123.500, 81.000], ["M7", 123.500, 102.600],
   ["M7", 123.500, 124.200], ["M7", 123.500, 145.800], ["M7", 123.500, 167.400], ["M7", 123.500, 189.000],
   ["M7", 123.500, 210.600], ["M7", 123.500, 232.200], ["M7", 123.500, 253.800], ["M7", 123.500, 275.400],
