@@ -318,8 +318,11 @@ The tree is sized as follows.
   middle of its minimum and maximum clock tree paths (9.7). The farthest
   partition, ``u_bank0``, sets the target. BUFx4 stages of about 25 ps
   go in at the pins of the nearer partitions, and at the root of the
-  top's own trees, in three rounds after the tree and two more after
-  global route, on the global route's wires.
+  top's own trees, in up to four rounds after the tree. Global route
+  reports the arrivals on its wires but adds no buffers. In run T13 a
+  round there moved the trunk's other branches by up to 22 ps once it
+  was routed again, which left the spread where it was (19 ps), and the
+  repair after it stopped with EST-0104.
 - Skew across partitions. The partitions' registers meet to within half
   a BUFx4 stage, 12.5 ps, at each balance, and the top's registers are
   clocked 40 ps after them.
@@ -333,6 +336,22 @@ The tree is sized as follows.
 The 40 ps are useful skew for the bank responses, whose derate cost is
 not shared with any clock path. Paths into the partitions had 112 ps of
 setup to give at global route in run T10.
+
+One register goes the other way. ``u_link_reset``'s ``core_rst_n``
+drives every partition's ``rst_core_n``, which the partitions fan out
+without a register at the pin, so their views ask about 568 ps of setup
+there. Clocked with the top's registers, its path of 396 um to
+``u_bank0`` missed setup by 24.4 ps at SS after the tree of run T12,
+and by 98.0 ps in run T11. It is therefore clocked about 100 ps early
+(``early_registers`` and ``early_by`` in the top's settings). After
+balancing, a BUFx4 beside the register is fed from the net on its clock
+path whose arrival leaves 100 ps after the buffer and its wire, here the
+first net of the top's register tree. Its paths to the top's registers
+had 33 ps of hold at FF on the scan path to its neighbour and 101 ps or
+more elsewhere, and the partitions' pins 131 ps or more, so hold repair
+covers the difference. In a trial on run T12's tree the register moved
+from 653.7 to 578.0 ps and the path to ``u_bank0`` from -24.4 to
++54.6 ps (SS). The register stays out of the top's mean arrival.
 
 Left to the tree builder, the partitions' pins were macro sinks and the
 top's registers were delayed to between 765 and 880 ps to meet them,
@@ -372,9 +391,12 @@ from 10,588 to 2,229 in run T7.
 --------------------------
 
 Wires between the partitions and the corner run up to 360 um, mostly on
-M5 to M7. They are repeated at most 150 um apart, at placement, after
-the tree and after global route, and no net drives more than 16 loads
-after repair. The spacing is derived from a BUFx8 at SS, with 27 ps of
+M5 to M7. They are repeated at most 150 um apart at placement and after
+the tree, and no net drives more than 16 loads after repair. After
+global route nothing is repaired: each buffer that the repair added
+there routed the whole grid again, and in run T13 it had added 86 in
+95 minutes when it was stopped. The ECO stage repairs on the routed
+layout's extraction. The spacing is derived from a BUFx8 at SS, with 27 ps of
 intrinsic delay, 0.67 kohm of drive and 0.82 fF of input, on M6 and M7
 (12 to 13 ohm/um and 0.15 to 0.18 fF/um). The delay of a repeated wire
 per micron is least at spans near 140 um and within a few percent of

@@ -84,50 +84,45 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/8_grt_congestion.rpt
 estimate_parasitics -global_routing
 
-# The top balances its partitions' clocks again on the routed trunk. In
-# run T10 the routed trunk reached u_bank3 100 ps later than the
-# placement estimate that the tree stage had balanced.
-if {[file exists flow/$level/balance.tcl]} {
-  source flow/$level/balance.tcl
-  find_clock_objects
-  report_arrivals "global route"
-  set target [partition_target]
-  for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
-    set added [balance_round "global route $round" $target]
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    if {$added == 0} {
-      break
-    }
-  }
-  report_arrivals "global route balanced"
-}
-
 # Margins from runs R1 and R2: after detailed route the bank lost 12 ps of
 # setup and two of its nets rose 33 ps over the slew limit, against
 # global-route figures. A hold margin of 20 ps would take most scan paths
 # (4,031 endpoints in the bank), so hold keeps 5 ps.
-if {[info exists repeater_spacing]} {
-  set_max_fanout $max_fanout [current_design]
-  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $repeater_spacing
-} else {
-  repair_design -slew_margin 20 -cap_margin 10
+if {![info exists grt_repair]} {
+  set grt_repair 1
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+if {$grt_repair} {
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
-set_dont_use [get_lib_cells */HB*]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $build/reports/8_grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+  set_dont_use [get_lib_cells */HB*]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $build/reports/8_grt_congestion_repair.rpt
+}
+
+# The top's clock arrivals on the routed trunk are reported, not balanced
+# again. In run T13 a round of delay buffers here moved the other
+# branches of the trunk by up to 22 ps once it was routed again, so the
+# partitions' registers stayed 19 ps apart (621.0 to 639.7 ps), and
+# repair_design then stopped with EST-0104 (inconsistent parasitics
+# state), with incremental and with full routes alike.
+if {[file exists flow/$level/balance.tcl]} {
+  source flow/$level/balance.tcl
+  find_clock_objects
+  report_arrivals "global route"
+  report_early_registers "global route"
+}
 
 # ----------------------------------------------------------------------
 # Antennas

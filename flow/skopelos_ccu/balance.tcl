@@ -10,6 +10,7 @@
 
 set top_skew    40.0
 set delay_step  25.0
+set tap_delay   50.0
 
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -43,6 +44,20 @@ proc top_arrival {} {
 # Clock objects
 # ----------------------------------------------------------------------
 
+# Registers that the settings clock early (early_registers) stay out of
+# the top's mean arrival
+proc is_early {name} {
+  if {![info exists ::early_registers]} {
+    return 0
+  }
+  foreach pattern $::early_registers {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The partitions' clock pins, the port's net, the trunk's root buffer and
 # the top's registers on clk_core
 proc find_clock_objects {} {
@@ -59,7 +74,7 @@ proc find_clock_objects {} {
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set pin [get_pins [$inst getName]/CLK]
-      if {[get_full_name [get_property $pin clocks]] eq "clk_core"} {
+      if {[get_full_name [get_property $pin clocks]] eq "clk_core" && ![is_early [$inst getName]]} {
         lappend ::top_registers [$inst getName]/CLK
       }
     }
@@ -124,29 +139,44 @@ proc partition_target {} {
 # likewise toward top_skew after it. Buffers are only added, so a round
 # never makes a partition earlier, and the early rounds stop short: a
 # chain of ten buffers spread out by legalization took 25 to 30 ps more
-# than its count of steps (run T11).
-proc balance_round {round target {reach 1.0}} {
-  set added 0
+# than its count of steps (run T11). The plan reads timing and the edits
+# follow it, since timing read inside an incremental global route left
+# the parasitics inconsistent for the repair after it (run T13).
+proc balance_plan {target {reach 1.0}} {
+  set plan {}
   foreach pin $::partition_pins {
     set name [[$pin getInst] getName]/clk_core
     set late [expr {$reach * ($target - [partition_arrival $pin])}]
-    for {set i 0} {$i < [step_count $late]} {incr i} {
+    if {[step_count $late] > 0} {
+      lappend plan $name [step_count $late]
+    }
+  }
+  set late  [expr {$reach * ($target + $::top_skew - [top_arrival])}]
+  set count [step_count $late]
+  if {$count > 0} {
+    foreach term [$::port_net getITerms] {
+      if {[$term getInst] ne $::trunk_root} {
+        lappend plan [[$term getInst] getName]/[[$term getMTerm] getName] $count
+      }
+    }
+  }
+  return $plan
+}
+
+proc balance_apply {label plan target} {
+  set added 0
+  foreach {name count} $plan {
+    for {set i 0} {$i < $count} {incr i} {
       add_delay_buffer [term_of $name]
       incr added
     }
   }
-  set late [expr {$reach * ($target + $::top_skew - [top_arrival])}]
-  set count [step_count $late]
-  foreach term [$::port_net getITerms] {
-    if {[$term getInst] ne $::trunk_root} {
-      for {set i 0} {$i < $count} {incr i} {
-        add_delay_buffer $term
-        incr added
-      }
-    }
-  }
-  utl::report [format "round %s: %d delay buffers, target %.1f ps" $round $added $target]
+  utl::report [format "round %s: %d delay buffers, target %.1f ps" $label $added $target]
   return $added
+}
+
+proc balance_round {round target {reach 1.0}} {
+  return [balance_apply $round [balance_plan $target $reach] $target]
 }
 
 proc report_arrivals {label} {
@@ -155,4 +185,81 @@ proc report_arrivals {label} {
       [partition_arrival $pin] [arrival [[$pin getInst] getName]/clk_core]]
   }
   utl::report [format "%s: top registers at %.1f ps" $label [top_arrival]]
+}
+
+# ----------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------
+
+# Each register that the settings list under early_registers gets a leaf
+# buffer of its own, beside it, fed from the net of its clock path whose
+# arrival is the latest that leaves early_by ps after the buffer and its
+# wire, taken as tap_delay. The path is walked back from the register
+# through the tree's buffers and the delay buffers ahead of the top's
+# tree to the port. In a trial on run T12's tree the buffer and its wire
+# from the register tree's first net took 52.7 ps at SS, so tap_delay is
+# 50 ps; the 25 ps of a delay step put the register 75.7 ps early.
+proc clock_early_registers {} {
+  if {![info exists ::early_registers]} {
+    return
+  }
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set tapped 0
+  foreach inst [$block getInsts] {
+    if {![is_early [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_term [$inst findITerm CLK]
+    set late   [arrival [$inst getName]/CLK]
+    set wanted [expr {$late - $::early_by - $::tap_delay}]
+    set chosen ""
+    set net [$clock_term getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set at 0.0
+      } else {
+        set at [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      }
+      if {$at <= $wanted} {
+        set chosen $net
+        break
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chosen eq ""} {
+      error "no net on the clock path of [$inst getName] arrives by [format %.1f $wanted] ps"
+    }
+    set name clk_core_early_[incr tapped]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$clock_term getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    $clock_term disconnect
+    $clock_term connect $leaf
+    [$buffer findITerm Y] connect $leaf
+    utl::report [format "early: %s clocked from %s (%.1f ps), was %.1f ps" \
+      [$inst getName] [$chosen getName] $at $late]
+  }
+  if {$tapped == 0} {
+    error "early_registers names no register"
+  }
+}
+
+proc report_early_registers {label} {
+  if {![info exists ::early_registers]} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_early [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      utl::report [format "%s: %s at %.1f ps" $label [$inst getName] [arrival [$inst getName]/CLK]]
+    }
+  }
 }

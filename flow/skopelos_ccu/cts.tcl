@@ -193,6 +193,12 @@ foreach {round reach} {1 0.8 2 0.9 3 1.0 4 1.0} {
 }
 report_arrivals "balanced"
 
+# Early registers (settings), from the balanced tree
+clock_early_registers
+detailed_placement
+estimate_parasitics -placement
+report_early_registers "early"
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------

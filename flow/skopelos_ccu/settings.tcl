@@ -16,10 +16,29 @@ set supply_layer  M7
 # T11's tree overflowed 2,084 times, 1,270 of them in that strip.
 set repeater_spacing 150
 
+# Registers clocked early_by ps before the top's other registers, as
+# useful skew. The link reset's core reset register is clocked with the
+# top's registers, 40 ps after the partitions' (top_skew), and drives
+# each partition's rst_core_n, which the views time with 568 ps of setup
+# (the partitions fan it out unregistered). After the tree of run T12 its
+# path to u_bank0, 396 um away, missed setup by 24.4 ps at SS, the only
+# miss; its paths to top registers kept 33 ps of hold at FF, the scan
+# path to a neighbour, and 101 ps or more elsewhere, and those to the
+# partitions 131 ps or more.
+set early_registers {u_link_reset/core_rst_n*}
+set early_by        100.0
+
 # No net drives more than max_fanout loads after repair. In run T10 the
 # response arbiter's grant reached 41 loads over 68 x 46 um with 509 ps
 # of slew after routing.
 set max_fanout 16
+
+# The top is repaired after the tree, on placement parasitics, and in the
+# ECO stage on extracted ones, but not at global route. There every
+# buffer that repair_design added routed the whole grid again
+# (updateDirtyRoutes), and in run T13 it had added 86 buffers in 95
+# minutes when it was stopped.
+set grt_repair    0
 
 # The ECO routes its split nets again. In run T10 the top was routed with
 # the partitions' early views and the ECO read the routed ones, whose

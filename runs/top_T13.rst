@@ -1,0 +1,137 @@
+.. ======================================================================
+.. top_T13.rst             Run T13, early core reset and global route
+.. ======================================================================
+
+Run T13: the early core reset register and the global route
+===========================================================
+
+Run T13 takes run T12's floorplan and placement (die 347.652 x 461.43
+um) through a new clock tree, global route and detailed route, with the
+routed views of runs R6 and R7 at every stage. Its scripts are those of
+the commit that adds this record.
+
+1 Core reset register
+---------------------
+
+After T12's tree the only setup miss was the core reset from
+``u_link_reset/core_rst_n`` into ``u_bank0/rst_core_n`` (-24.4 ps at SS),
+whose view asks 568.2 ps of setup. The register is now clocked about
+100 ps ahead of the top's others (specification, section 10.7). After
+balancing, a BUFx4 beside it is fed from the first net of the top's
+register tree::
+
+   balanced: u_bank0 registers at 610.9 ps (pin 371.4 ps)
+   balanced: u_bank3 registers at 621.0 ps (pin 381.4 ps)
+   balanced: u_drain registers at 607.4 ps (pin 347.6 ps)
+   balanced: top registers at 657.9 ps
+   early: u_link_reset/core_rst_n$_SDFFE_PN0P_ clocked from clk_core_regs (496.1 ps), was 653.7 ps
+   early: u_link_reset/core_rst_n$_SDFFE_PN0P_ at 552.6 ps
+
+After the tree's repair (placement parasitics) nothing missed. The
+tree's stage took 2,837 hold buffers.
+
+.. table:: Worst slack after the tree
+
+   ======  ==============  ==============
+   Corner  Setup           Hold
+   ======  ==============  ==============
+   SS      +4.8 ps         +7.5 ps
+   FF      +111.0 ps       +5.0 ps
+   ======  ==============  ==============
+
+2 Balance on global-route wires
+-------------------------------
+
+Global route ended with no overflow after 15 rounds (7 min 14 s,
+1,232,894 um of wire). On its wires the partitions' registers were
+19.0 ps apart::
+
+   global route: u_bank0 registers at 625.6 ps (pin 386.0 ps)
+   global route: u_bank1 registers at 624.9 ps (pin 385.4 ps)
+   global route: u_bank2 registers at 621.0 ps (pin 381.5 ps)
+   global route: u_bank3 registers at 630.9 ps (pin 391.4 ps)
+   global route: u_drain registers at 611.9 ps (pin 352.1 ps)
+   global route: top registers at 675.5 ps
+   global route: u_link_reset/core_rst_n$_SDFFE_PN0P_ at 568.0 ps
+
+Two ways of balancing again there were tried. With incremental routes
+round the delay buffers, three buffers left the partitions between
+621.0 and 639.7 ps, because the rerouted trunk moved ``u_bank0`` and
+``u_bank1`` 14 ps later. With a full route after each round, the spread
+was 624.3 to 643.5 ps, ``u_bank2`` moving 22 ps with no buffer of its
+own. In both, the ``repair_design`` that follows stopped with EST-0104
+(inconsistent parasitics state), with and without a wire length limit,
+while without the balance it started normally. The global-route stage
+therefore only reports the arrivals.
+
+3 Repair at global route
+------------------------
+
+With the balance removed, ``repair_design`` on the global route's
+parasitics ran for 95 minutes and had added 86 buffers when it was
+stopped. A stack taken from the process showed each repeater that it
+makes routing the grid again::
+
+   grt::FastRouteCore::getOverflow2Dmaze
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::ensureWireParasitic
+   rsz::Resizer::resizeToTargetSlew
+   rsz::RepairDesign::makeRepeater
+
+The stage then ran without repair (``grt_repair 0`` in the top's
+settings). Its report, on the global route's parasitics, shows what the
+repair after the tree could not see:
+
+.. table:: Global route without repair
+
+   =================================  =====================
+   Figure                             Run T13
+   =================================  =====================
+   setup, SS                          -178.2 ps
+   total negative slack, SS           -37.02 ns
+   hold, SS / FF                      -20.8 / -18.9 ps
+   pins over the 320 ps slew limit    648
+   worst slew                         1,243 ps
+   pins over a capacitance limit      1
+   =================================  =====================
+
+The worst slews are at the inputs of the placement's repeaters of
+``u_bank3``'s response bus, at the west edge of ``u_bank2``. Their
+nets run 115 um in a straight line, but the global route, after its
+rounds of overflow repair, took them north, east and then down through
+the strip under the south arm on M2 to M7 (``bank_rsp_data[481]``: 55
+guide segments). The worst setup path starts at ``u_bank3/rsp_valid``,
+which drives 55.7 fF at 367.7 ps of slew into the skid buffer's
+repeater, and ends 178.2 ps late in the response crossbar::
+
+   u_bank3/rsp_valid (ccu_bank)                     493.7    885.1
+   g_bank[3].u_skid/place13791/Y (BUFx3)            274.0   1159.1
+   ...
+   g_bank[1].head[79]$_DFF_P_/D                            1967.2
+   slack (VIOLATED)                                        -178.2
+
+The congestion script's trial global route of the tree's database (15
+rounds, ``runs/img/skopelos_ccu_T13_congestion.png``) ends without
+overflow too, and its map shows where the detours go: the channel
+between ``u_bank2`` and ``u_bank3`` is full along its middle, and so is
+the strip under ``u_bank2``, while the strip under ``u_bank3`` stays
+below half. The M6 tracks over ``u_bank2`` are not the limit::
+
+   M7 over u_drain: 1434 free tracks, 1% used
+   M6 over u_bank1: 1509 free tracks, 1% used
+   M7 over u_bank1: 1345 free tracks, 10% used
+   M6 over u_bank2: 1509 free tracks, 17% used
+
+``u_bank3``'s pins face the 11.9 um channel, and those on M4 must climb
+to M6 inside it before they can cross ``u_bank2``. The channel, not the
+layer above the bank, is where the wires are turned away.
+
+4 Open
+------
+
+- ``u_bank3``'s buses are detoured out of the channel between the
+  south banks, and the repair that would buffer the detoured wires is
+  too slow at global route. A wider channel, or the bank's west pins on
+  M6, would let them cross ``u_bank2`` directly. Neither was tried.
+- The partitions' registers are 19 ps apart on global-route wires,
+  against 12.5 ps after the tree.
