@@ -122,16 +122,26 @@ below half. The M6 tracks over ``u_bank2`` are not the limit::
    M7 over u_bank1: 1345 free tracks, 10% used
    M6 over u_bank2: 1509 free tracks, 17% used
 
-``u_bank3``'s pins face the 11.9 um channel, and those on M4 must climb
-to M6 inside it before they can cross ``u_bank2``. The channel, not the
-layer above the bank, is where the wires are turned away.
+The bank's routed LEF has all of its 771 signal pins but two on M4, on
+its west edge between y = 15.9 and 89.9 um, 10.4 pins a micron. For
+``u_bank3`` that edge faces the 11.9 um channel, where every one of
+them must climb to M6 before it can cross ``u_bank2``, whose
+obstructions close M1 to M5. Over those 74 um M6 has 1,156 tracks,
+1,040 after the tenth kept for detours, so ``u_bank3``'s pins alone ask
+for three quarters of them, funnelled through the channel. The channel,
+not the layer above the bank, is where the wires are turned away.
 
 4 Open
 ------
 
 - ``u_bank3``'s buses are detoured out of the channel between the
   south banks, and the repair that would buffer the detoured wires is
-  too slow at global route. A wider channel, or the bank's west pins on
-  M6, would let them cross ``u_bank2`` directly. Neither was tried.
+  too slow at global route. Spreading the bank's pins over its whole
+  west edge and putting part of them on M6 (a new bank run, since the
+  pins are the partition's) would let them cross ``u_bank2`` directly.
+  It was not tried. A trial global route of the same tree with 15% of
+  M2 to M5 held back instead of 25% did not help (-179.0 ps, 573 pins
+  over the slew limit), and one with nothing held back in the channel
+  was still repairing overflow after 21 rounds when it was stopped.
 - The partitions' registers are 19 ps apart on global-route wires,
   against 12.5 ps after the tree.
