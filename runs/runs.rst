@@ -11,8 +11,9 @@ OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
 R1 and R2, and by ``signoff run`` on the final databases for R3 to R7
-and T10; T11's are after the tree, with placement parasitics, T13's on its
-global route's wires with no repair there, and E1's
+and T10; T11's are after the tree, with placement parasitics, T13's on the
+flow's extraction of its detailed route, with no repair after the tree,
+and E1's
 on T10's extracted parasitics and the changed nets' estimates.
 Overflow is that of the global route, and DRC the detailed router's
 violations at its end. Area is the standard-cell area without taps,
@@ -47,7 +48,7 @@ its ``clk_noc`` figures are in the records.
    R7     ``ccu_drain``   GDS, sign-off    +5.1            0               +1.8        0         0    4,625        partitions_R6_R7.rst
    T11    top             global route     -98.0 (tree)    -0.16 (tree)    +5.0        open      --   7,461        top_T11.rst
    T12    top             clock tree       -24.4 (tree)    -0.02 (tree)    +5.0        not run   --   see record   top_T11.rst
-   T13    top             global route     -178.2 (grt)    -37.02 (grt)    -18.9       0         --   see record   top_T13.rst
+   T13    top             detailed route   -269.3          -109.53         -14.6       0         3    see record   top_T13.rst
    E1     top, ECO        global route     -48.5           -0.49           -13.7       --        --   see record   eco_E1.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 

@@ -131,7 +131,49 @@ obstructions close M1 to M5. Over those 74 um M6 has 1,156 tracks,
 for three quarters of them, funnelled through the channel. The channel,
 not the layer above the bank, is where the wires are turned away.
 
-4 Open
+4 Detailed route
+----------------
+
+The global route's database, without repair, was routed in detail to
+see the rest of the picture: 1 h 46 min at 10 threads, 30.3 GB at its
+peak, 700,041 vias. Three violations are left, all against
+``u_drain``'s obstructions at its west edge, where T10 had its M6
+short::
+
+   Metal Spacing  (25.4750, 143.2320) - (25.5360, 143.2560) on M4
+   Metal Spacing  (25.4750, 189.1200) - (25.5360, 189.1440) on M4
+   Metal Spacing  (25.1950, 201.7920) - (25.2360, 201.8240) on M6
+
+Timing on its extraction (the flow's extraction, read at SS and FF)
+and the clock check (``flow/check/clock.tcl`` on the routed database,
+each mode and corner) gave the figures below. The ECO, final and
+sign-off stages were not run.
+
+.. table:: Routed top, run T13
+
+   =================================  =====================
+   Figure                             Run T13
+   =================================  =====================
+   setup, SS                          -269.3 ps
+   total negative slack, SS           -109.53 ns
+   hold, SS / FF                      -12.3 / -14.6 ps
+   pins over the 320 ps slew limit    976
+   worst slew                         1,296 ps
+   pins over a capacitance limit      1
+   clock pins over 80 ps, SS          4 (326.0 ps worst)
+   partitions' clock pins, SS, late   339.9 to 419.7 ps
+   router violations                  3
+   =================================  =====================
+
+The worst setup paths are those of the global route, ``u_bank3``'s
+responses through the detoured wires (``u_bank3/rsp_valid`` drives 64.0
+fF at 422.6 ps of slew). The clock pin over its limit by most is that
+of ``u_receive_unit/fill_valid[3]`` (326.0 ps at SS); the others are
+two tree buffers' inputs at 86 to 108 ps and one at 80.6 ps. The clock
+check's port skew counts the partitions' clock pins as port registers,
+so its spread (320.5 ps at SS) is not the port registers' figure.
+
+5 Open
 ------
 
 - ``u_bank3``'s buses are detoured out of the channel between the
@@ -145,3 +187,7 @@ not the layer above the bank, is where the wires are turned away.
   was still repairing overflow after 21 rounds when it was stopped.
 - The partitions' registers are 19 ps apart on global-route wires,
   against 12.5 ps after the tree.
+- Three router violations against ``u_drain``'s west-edge obstructions
+  (M4 and M6): the top's routing is not yet kept clear of them.
+- Four clock pins over the 80 ps limit, one of them a register's clock
+  pin at 326.0 ps. Their cause was not read.

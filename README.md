@@ -21,13 +21,18 @@ around the matrix engine's notch.
 Both partitions were laid out again on outlines sized for their
 utilization targets: `ccu_bank` gives SIGNOFF PASS (run R6) and
 `ccu_drain` SIGNOFF PASS (run R7). The top's last whole sign-off is
-that of run T10 (SIGNOFF FAIL), on the old outlines. Its new layout
-(run T11), with designed clock trunks, repeaters, a fan-out limit and
-routed partition views, reached global route in this session, where it
-was still repairing overflow at the end. With a wider strip under the
-south arm, run T12 reached the tree: the partitions' registers within
-13.6 ps of each other, one path missing setup, the core reset into
-`u_bank0` (-24.4 ps at SS, placement parasitics). The
+that of run T10 (SIGNOFF FAIL), on the old outlines. On the new
+outlines, run T13 (run T12's floorplan with the core reset register
+clocked 100 ps early) met timing after the tree on placement
+parasitics, and was routed to the end with no overflow, but the
+global route took `u_bank3`'s buses (771 pins) out of the channel between the
+south banks and round the strip under them, so the routed top misses
+setup by 269.3 ps at SS on the flow's extraction, with 976 pins over
+the slew limit and 3 router violations at `u_drain`'s west edge. The
+repair at global route that would buffer those wires took one global
+route per buffer and was stopped. The next step is the bank's west
+pins, now all on M4, split between M4 and M6 so that they can cross
+`u_bank2` from the channel (record `top_T13`). The
 functional ECO revision exists as a patch with its bench runs (11 of 11
 pass) and as a scripted layout stage, tried to global route on run
 T10's database (trial E1); it has no routed database yet. Each open item
@@ -47,21 +52,21 @@ databases of runs R6 and R7, built by `make` with the flow of commit
 10a5b67. The bank's ECO stage ran with the version before the hold
 buffers and clock swaps were added, which gives the bank the same
 database, since it has no hold miss or late port register. The top's
-figures are those of run T10 (commit 27c4e3a) unless T11 is named. The ECO revision has no final database, so its column holds the
+figures are those of run T10 (commit 27c4e3a) unless T11 or T13 is named. The ECO revision has no final database, so its column holds the
 trial's figures only.
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +9.2 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10), -24.4 ps after the tree in T12 on the core reset into `u_bank0`, missed | R6, R7, T10, T12 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +9.2 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10); T13 +4.8 ps after the tree and -269.3 ps after detailed route (flow's extraction, no sign-off), missed | R6, R7, T10, T13 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
 | `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +48.0 ps in flat timing at SS | T10 | not run |
 | Hold at FF, 10 ps uncertainty | met | `ccu_bank` +1.5 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R6, R7, T10 | new paths +16.9 ps at FF (E1) |
 | SLVT share | at most 32% of cells | `ccu_bank` 0.14%, `ccu_drain` 0.08%, top 3.50% | R6, R7, T10 | not run |
 | Utilization | bank 52%, drain engine 55% | 52.1% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R6, R7 | partitions unchanged |
 | Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R6, R7, T11 | unchanged |
 | Channels between partitions | at most 12 um | 11.89 um largest | T11 | unchanged |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10) | R6, R7, T10 | not routed |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10), three spacing violations against it (T13) | R6, R7, T10, T13 | not routed |
 | Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R6, R7, T10 | not run |
-| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | not yet measured on a routed top; T10 had 350.6 ps at a trunk buffer | T10 | not run |
+| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | T13 routed: 4 pins over at SS, worst 326.0 ps at a register's clock pin (T10 had 350.6 ps at a trunk buffer), missed | T10, T13 | not run |
 | Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 47.6 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R6, R7, T10 | frozen tree |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R6 sign-off bench | 6 cycles (`make eco-sim`) |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R6 sign-off bench | 1001 (`make eco-sim`) |
@@ -140,13 +145,14 @@ does not measure; none of them replaces or repeats a check of
 What stands between the design and sign-off is listed with its reason
 in `signoff/pending`; the main items:
 
-- The top has not been laid out to GDS on the new outlines. Run T11
-  reached global route. After its tree the core reset from
-  `u_link_reset` into `u_bank0` misses setup by 98.0 ps, because the
-  bank does not register `rst_core_n` at its pin and its view asks
-  568.2 ps for the reset's fan-out. A register at each partition's reset
-  pin, or a copy of the link reset's register clocked ahead of the
-  top's, is needed; neither is made.
+- The top has not been laid out to GDS on the new outlines. Run T13
+  is routed but misses setup by 269.3 ps: the bank's 771 west pins, all
+  on M4 in 74 um of its edge, cannot all climb to M6 inside the 11.9 um
+  channel between `u_bank2` and `u_bank3`, so global route sends
+  `u_bank3`'s buses round the strip under the south arm. Repair at
+  global route is off for the top, since it routed the grid again for
+  each buffer (86 in 95 minutes). The core reset path into the
+  partitions is met by clocking its register 100 ps early.
 - Run T10's misses (setup -48.5 ps, hold -12.2 ps, 70 slew pins, one
   short, view and equivalence items) stand until a new top is signed
   off. Their causes are addressed in the flow: routed views everywhere,
