@@ -189,5 +189,12 @@ so its spread (320.5 ps at SS) is not the port registers' figure.
   against 12.5 ps after the tree.
 - Three router violations against ``u_drain``'s west-edge obstructions
   (M4 and M6): the top's routing is not yet kept clear of them.
-- Four clock pins over the 80 ps limit, one of them a register's clock
-  pin at 326.0 ps. Their cause was not read.
+- Four clock pins over the 80 ps limit. ``u_receive_unit``'s
+  ``fill_valid[3]`` register stands at (236, 77) um, in the channel
+  beside ``u_bank3``'s pin that it drives, but the tree builder hung it
+  on the second level of the top's register tree, whose buffer is at
+  (92, 79) um: 60.1 fF of wire, 326.0 ps of slew at its clock pin and
+  108.2 ps at the input of a leaf buffer on the same net. The trunk's
+  span from ``clk_core_west_3`` to ``clk_core_west_4`` is 86 um of
+  routed wire (18.6 fF) and reaches 86.3 ps, so 90 um spans are too long
+  for the limit once routed.
