@@ -144,6 +144,11 @@ short::
    Metal Spacing  (25.4750, 189.1200) - (25.5360, 189.1440) on M4
    Metal Spacing  (25.1950, 201.7920) - (25.2360, 201.8240) on M6
 
+The routed picture (``runs/img/skopelos_ccu_T13_route.png``, power
+nets hidden) shows the detour: M7 wires drop from ``u_bank3``'s edge
+down the channel and M6 wires run west through the strip under
+``u_bank2``, while M6 over the bank is used in bands.
+
 Timing on its extraction (the flow's extraction, read at SS and FF)
 and the clock check (``flow/check/clock.tcl`` on the routed database,
 each mode and corner) gave the figures below. The ECO, final and
