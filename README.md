@@ -15,7 +15,7 @@ the cache bank `ccu_bank` (hardened once, placed four times), the drain
 engine `ccu_drain`, and the top `skopelos_ccu` on an L-shaped outline
 around the matrix engine's notch.
 
-![Top level after routing, run T10](runs/img/skopelos_ccu_route.png)
+![Top level after detailed routing, run T13 (power nets hidden, not signed off)](runs/img/skopelos_ccu_T13_route.png)
 
 **The design is not signed off, and release 1.0 is not declared.**
 Both partitions were laid out again on outlines sized for their
