@@ -156,8 +156,9 @@ in `signoff/pending`; the main items:
 - Run T10's misses (setup -48.5 ps, hold -12.2 ps, 70 slew pins, one
   short, view and equivalence items) stand until a new top is signed
   off. Their causes are addressed in the flow: routed views everywhere,
-  slew limits on the views' pins, designed trunks balanced again on
-  global-route wires, repeaters and a fan-out limit.
+  slew limits on the views' pins, designed trunks balanced after the
+  tree (a balance on global-route wires was tried in run T13 and
+  removed), repeaters and a fan-out limit.
 - The partitions' margins are thin: `ccu_drain`'s port registers are
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
