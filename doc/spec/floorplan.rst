@@ -103,18 +103,21 @@ allowed, and leaves the south edge free for pins along its whole width.
 
 Pins are placed on tracks of their layer at an even stride, centered on
 the part of the edge that no SRAM halo touches, and each port's bits in
-ascending order. The bank is mirrored at the top but never rotated, so
+ascending order. The bank's pins are spread over that whole part, each
+on the track nearest an even fractional stride (run R8 on): at a stride
+of two tracks they filled 74 of its 101.5 um, 10.4 pins a micron, where
+``u_bank3``'s buses must cross ``u_bank2`` on M6 at the top. The bank is mirrored at the top but never rotated, so
 all of its signal pins are on the west edge, on M4. The drain engine's
 pins are on the south edge, which faces the corner, and on the north
 edge, which takes the rows of the west arm. Its east edge faces the
 notch and its west edge the top's wiring strip, and neither has pins.
 
-.. table:: Pin edges and pitches (bank run P6, drain engine run P2)
+.. table:: Pin edges and pitches (bank run R8, drain engine run P2)
 
    =============  =====  =====  ====  ===============  =====================
    Partition      Edge   Layer  Pins  Pitch            Span used
    =============  =====  =====  ====  ===============  =====================
-   ``ccu_bank``   west   M4     771   0.096 um (2)     73.9 of 101.5 um
+   ``ccu_bank``   west   M4     771   0.131 um (2.74)  101.4 of 101.5 um
    ``ccu_drain``  south  M5     664   0.144 um (3)     95.5 of 100.0 um
    ``ccu_drain``  north  M5     332   0.192 um (4)     63.6 of 64.5 um
    =============  =====  =====  ====  ===============  =====================
@@ -257,7 +260,14 @@ clock gate drives a subtree of its own, which the builder balances
 against the ungated registers. The SRAMs' clock pins are taken off the
 net while the tree is built and then join it one level above the leaf of
 the nearest ungated register, because the builder puts macros on a tree
-of their own and clocks them well ahead of the registers. The tree is
+of their own and clocks them well ahead of the registers. In the bank
+each SRAM has a BUFx8 of its own beside its clock pin, fed from the net
+one level higher still, so that no net of the tree has an SRAM among its
+loads: the global router takes a net with a register-like load for a
+leaf and routes it on the signal layers, and in bank run R8 the tag
+SRAM's clock ran 20 um on M2 and M3 (1.67 kohm, 78 ps of wire at FF). It
+came 72 ps after the registers at FF but with them at SS, and its request
+inputs missed hold by 13.5 ps at FF. The tree is
 built for a slew of 60 ps at SS. After the tree, the constraints are read
 again, so that the port budgets (9.5) count from the registers' mean
 clock arrival, and setup and hold are repaired at SS and FF together.

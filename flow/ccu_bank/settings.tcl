@@ -34,6 +34,10 @@ set macros {
 }
 set macro_halo    2.16
 
+# Each SRAM clocked by a buffer of its own (the common clock tree stage)
+set sram_clock_buffer 1
+set sram_clock_buffer_master BUFx8_ASAP7_75t_L
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
@@ -47,6 +51,13 @@ set straps {
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
+
+# Pins spread over the whole west edge. At an even stride of two tracks
+# the 771 pins filled 74 of its 99 um (10.4 a micron), and in the top's
+# run T13 u_bank3's buses, which cross u_bank2 on M6 (15.6 tracks a
+# micron, a tenth kept for detours), were turned out of the channel
+# between the south banks and detoured under them.
+set pin_spread 1
 
 # Edge, layer and ports in order, south to north on the west edge. Fills
 # come from the NoC interface south of the crossbar, and rows leave toward

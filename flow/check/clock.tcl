@@ -132,7 +132,13 @@ if {[llength $inputs]} {
 if {[llength [all_outputs]]} {
   lappend ends {*}[get_fanin -to [all_outputs] -startpoints_only -only_cells]
 }
+# Macros (the top's partitions, the partitions' SRAMs) are not port
+# registers: their clock pins are reported with the macros below. Run
+# T13's routed top counted u_drain's clock pin among its port registers.
 foreach inst $ends {
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    continue
+  }
   dict set at_ports [get_full_name $inst] 1
 }
 

@@ -53,6 +53,15 @@ source flow/common/restitch.tcl
 # nearest flop that the tree clocks without a gate. Its clock then comes
 # about 30 ps ahead of the registers, which its 50 ps input hold time
 # and its long read path both want.
+#
+# With sram_clock_buffer set, the SRAM has a buffer of its own beside its
+# clock pin, fed from the net above that one, which keeps it about one
+# stage ahead. Joined to a tree net, the SRAM made that net a leaf for
+# the global router, which routed leaf nets on the signal layers: in the
+# bank's run R8 the tag SRAM's clock ran 20 um on M2 and M3 (1.67 kohm,
+# 78 ps of wire at FF), so that it came 72 ps after the registers at FF
+# and with them at SS, and its request inputs missed hold by 13.5 ps at
+# FF with 7.6 ps of setup left at SS.
 proc ungated {net} {
   while {[$net getName] ne "clk_core"} {
     set driver [$net getFirstOutput]
@@ -85,8 +94,24 @@ foreach pin $sram_clocks {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set best [[$leaf_buffer findITerm A] getNet]
-  $pin connect $best
-  puts "[[$pin getInst] getName] clocked from [$best getName]"
+  if {[info exists sram_clock_buffer] && $sram_clock_buffer} {
+    # A buffer of its own beside the SRAM's clock pin, fed from the net
+    # above, so that no tree net has an SRAM among its loads
+    set above [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set name "clkbuf_sram_[incr sram_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer_master] $name]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $above
+    set net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts "[[$pin getInst] getName] clocked by $name from [$above getName]"
+  } else {
+    $pin connect $best
+    puts "[[$pin getInst] getName] clocked from [$best getName]"
+  }
 }
 
 set_propagated_clock [all_clocks]

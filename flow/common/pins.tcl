@@ -66,7 +66,9 @@ foreach {edge layer names} $pins {
     }
   }
 
-  # Tracks of the pin layer inside the span, used at an even stride
+  # Tracks of the pin layer inside the span, used at an even stride, or,
+  # with pin_spread set, spread over the whole span at the nearest track
+  # to an even fractional stride
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set tracks [lmap track [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}] {
     expr {$track >= $low && $track <= $high ? $track : [continue]}
@@ -75,14 +77,22 @@ foreach {edge layer names} $pins {
   if {$stride < 2} {
     error "$edge edge has [llength $tracks] $layer tracks for [llength $ports] pins"
   }
-  set first [expr {([llength $tracks] - $stride * ([llength $ports] - 1)) / 2}]
-  utl::report [format "%-5s edge: %4d pins on %s, one every %d tracks" \
+  if {[info exists pin_spread] && $pin_spread} {
+    set stride [expr {double([llength $tracks] - 1) / [llength $ports]}]
+    set first  [expr {$stride / 2}]
+    if {$stride < 2.0} {
+      error "$edge edge has [llength $tracks] $layer tracks for [llength $ports] spread pins"
+    }
+  } else {
+    set first [expr {([llength $tracks] - $stride * ([llength $ports] - 1)) / 2}]
+  }
+  utl::report [format "%-5s edge: %4d pins on %s, one every %.2f tracks" \
     $edge [llength $ports] $layer $stride]
 
   set width [expr {round([[[ord::get_db_tech] findLayer $layer] getWidth])}]
   set index $first
   foreach port $ports {
-    set track [lindex $tracks $index]
+    set track [lindex $tracks [expr {int(round($index))}]]
     switch $edge {
       west  { set box [list [$die xMin] [expr {$track - $width / 2}] [expr {[$die xMin] + $depth}] [expr {$track + $width / 2}]] }
       east  { set box [list [expr {[$die xMax] - $depth}] [expr {$track - $width / 2}] [$die xMax] [expr {$track + $width / 2}]] }
@@ -95,7 +105,7 @@ foreach {edge layer names} $pins {
     set size_y   [expr {double([lindex $box 3] - [lindex $box 1]) / $dbu}]
     place_pin -pin_name $port -layer $layer \
       -location [list $center_x $center_y] -pin_size [list $size_x $size_y]
-    incr index $stride
+    set index [expr {$index + $stride}]
   }
 }
 

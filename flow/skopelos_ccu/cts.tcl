@@ -61,9 +61,12 @@ source flow/common/restitch.tcl
 #
 # A BUFx12 stage at SS takes 30 ps in the buffer. At spans of 55 um the
 # wire adds 5 ps and the trunk reached u_bank0 at 360 ps (trial on run
-# T10's placement), at 90 um it adds about 18 ps for a slew near 50 ps,
-# within the 80 ps that the constraints allow on clock paths.
-set trunk_span 90.0
+# T10's placement), at 90 um it adds about 18 ps for a slew near 50 ps
+# on placement estimates. Routed, run T13's span of 86 um reached 86.3 ps
+# at SS against the 80 ps that the constraints allow on clock paths; the
+# wire's share of the slew grows about as the square of the span, so
+# 75 um spans come to about 66 ps.
+set trunk_span 75.0
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 

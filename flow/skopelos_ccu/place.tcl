@@ -35,6 +35,24 @@ foreach arm $arms {
   $arm setSoft
 }
 
+# The channels between partitions are closed to the global placer
+# outright. The soft arm blockage let it pull a register beside the pin
+# that it drives: in run T13 u_receive_unit's fill_valid[3] register
+# stood in the channel by u_bank3, 144 um from the register tree, whose
+# net reached it with 326 ps of slew once routed. Opened with the arms.
+proc box_of_inst {block name} {
+  return [[$block findInst $name] getBBox]
+}
+set south_channel [list [[box_of_inst $block u_bank2] xMax] [[box_of_inst $block u_bank3] yMin] \
+                        [[box_of_inst $block u_bank3] xMin] [[box_of_inst $block u_bank3] yMax]]
+set drain_channel [list [[box_of_inst $block u_bank1] xMin] [[box_of_inst $block u_drain] yMax] \
+                        [[box_of_inst $block u_bank1] xMax] [[box_of_inst $block u_bank1] yMin]]
+set bank_channel  [list [[box_of_inst $block u_bank0] xMin] [[box_of_inst $block u_bank1] yMax] \
+                        [[box_of_inst $block u_bank0] xMax] [[box_of_inst $block u_bank0] yMin]]
+foreach channel [list $south_channel $drain_channel $bank_channel] {
+  lappend arms [odb::dbBlockage_create $block {*}$channel]
+}
+
 # Tie cells stay beside their loads
 set ties {}
 foreach inst [$block getInsts] {
