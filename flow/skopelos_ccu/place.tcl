@@ -89,6 +89,70 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Port buffers, repair and legalization
 # ----------------------------------------------------------------------
 
+# Buffers at the pins of a partition whose buses cross another one
+# (settings, pin_buffers), in the channel beside each pin, so that the
+# wire over the other partition is driven, or received, by a buffer at
+# its end and no repeater stands at the far edge of the partition that
+# it crosses. In run T13 and the trials after it, 783 of u_bank3's 771
+# nets had their first cell, a repair repeater, in the 20 um at
+# u_bank2's west edge, beside u_bank2's own 771 pins, and global route
+# detoured 408 to 490 of them round the south arm.
+if {[info exists pin_buffers]} {
+  foreach {inst_name master_name skip} $pin_buffers {
+    set inst   [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    set box    [$inst getBBox]
+    set offset [expr {round(2.0 * $dbu)}]
+    set count  0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] "" port
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || $port in $skip} {
+        continue
+      }
+      # Nets with no other pin, and constants from a tie cell beside the pin
+      set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$others == 0 || $tied} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$x <= [$box xMin]} {
+        set x [expr {[$box xMin] - $offset}]
+      } elseif {$x >= [$box xMax]} {
+        set x [expr {[$box xMax] + $offset}]
+      } elseif {$y <= [$box yMin]} {
+        set y [expr {[$box yMin] - $offset}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      incr count
+      set buffer [odb::dbInst_create $block $master "pinbuf_${inst_name}_$count"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set stub [odb::dbNet_create $block "pinnet_${inst_name}_$count"]
+      $iterm disconnect
+      $iterm connect $stub
+      if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm Y] connect $net
+      } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $stub
+      }
+    }
+    utl::report "$inst_name: $count pin buffers ($master_name)"
+  }
+  detailed_placement
+  # The netlist changed under the estimate of the metrics above
+  estimate_parasitics -placement
+}
+
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $repeater_spacing

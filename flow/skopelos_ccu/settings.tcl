@@ -16,6 +16,17 @@ set supply_layer  M7
 # T11's tree overflowed 2,084 times, 1,270 of them in that strip.
 set repeater_spacing 150
 
+# Partitions whose pins get a buffer each in the channel beside them
+# (place.tcl), with the buffer and the pins left out. u_bank3's buses
+# cross u_bank2 on M6: a BUFx6f at SS drives the 115 um over it to the
+# corner's east edge with about 80 ps of slew on the placement's wire
+# estimate. The clock pin is the trunk's, the core reset keeps its
+# single wire from the early register, and the scan pins stay as the
+# chains' stitching made them.
+set pin_buffers {
+  u_bank3 BUFx6f_ASAP7_75t_L {clk_core rst_core_n scan_in scan_out scan_en test_mode}
+}
+
 # Registers clocked early_by ps before the top's other registers, as
 # useful skew. The link reset's core reset register is clocked with the
 # top's registers, 40 ps after the partitions' (top_skew), and drives
