@@ -230,6 +230,20 @@ at an overflow of 0.20 after a detected divergence (GPL-0324) and kept
 its best snapshot, from which legalization moved cells by 0.5 um on
 average and 48 um at most.
 
+The three channels between partitions are covered by hard placement
+blockages during global placement as well, since the soft blockage of
+the arm let the placer pull a register beside the pin that it drives:
+in run T13 ``u_receive_unit``'s ``fill_valid[3]`` register stood in the
+south channel, 144 um from the register tree net that clocked it.
+
+Before the repair, each signal pin of ``u_bank3`` except its clock, core
+reset and scan pins gets a BUFx6f in the south channel beside it
+(``pin_buffers`` in the top's settings). Its buses cross ``u_bank2`` on
+M6, and without these buffers the placement's slew repair stood the
+first repeater of 783 of its nets in the 20 um at ``u_bank2``'s west
+edge, beside ``u_bank2``'s own 771 pins, and global route detoured 408
+to 490 of them round the south arm (run T13 and the trials of run T14).
+
 Without the blockages (run T1) the placer put the storage of
 ``u_bank1``'s response skid buffer beside that bank's pins in the west
 arm. Its load enable comes from the per-core arbiters in the corner, so
@@ -297,7 +311,7 @@ are then fed by two trunks from one BUFx12 beside the clock pin.
    =======  ========================================================  ==========================
 
 Each trunk is a chain of BUFx12 stages, each segment of its path cut
-into equal spans of at most 90 um, and each partition's pin is a branch
+into equal spans of at most 75 um, and each partition's pin is a branch
 of a few microns from the stage beside it. No cell can stand over a
 partition, so the south trunk goes round ``u_bank2`` through the strip
 under it. In run T10 a single span of 100 um across ``u_bank2`` reached
@@ -311,7 +325,10 @@ The tree is sized as follows.
   mode, by ``set_max_transition -clock_path`` in both modes' constraints,
   and the clock check measures it on the final layout. A BUFx12 stage
   takes 30 ps at SS, and a span of 90 um adds about 18 ps of wire delay
-  for a slew near 50 ps. With spans of 55 um the trunk reached
+  for a slew near 50 ps on placement estimates. Routed, run T13's span
+  of 86 um reached 86.3 ps at SS, and the wire's share of the slew grows
+  about as the square of the span, so spans are held to 75 um (about
+  66 ps). With spans of 55 um the trunk reached
   ``u_bank0``'s pin at 360 ps (a trial on run T10's placement).
 - Latency. A partition's registers are clocked at its pin's arrival plus
   its own insertion delay, which its routed timing view gives as the
