@@ -10,7 +10,7 @@ reached. Timing is setup at SS, 0.63 V, 100 C and hold at FF, with 5%
 OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
-R1 and R2, and by ``signoff run`` on the final databases for R3 to R7
+R1 and R2, and by ``signoff run`` on the final databases for R3 to R9
 and T10; T11's are after the tree, with placement parasitics, T13's on the
 flow's extraction of its detailed route, with no repair after the tree,
 and E1's
@@ -50,6 +50,8 @@ its ``clk_noc`` figures are in the records.
    T12    top             clock tree       -24.4 (tree)    -0.02 (tree)    +5.0        not run   --   see record   top_T11.rst
    T13    top             detailed route   -269.3          -109.53         -14.6       0         3    see record   top_T13.rst
    E1     top, ECO        global route     -48.5           -0.49           -13.7       --        --   see record   eco_E1.rst
+   R8     ``ccu_bank``    GDS, sign-off    +7.6            0               -13.5       0         0    3,781        partitions_R8_R9.rst
+   R9     ``ccu_bank``    GDS, sign-off    +8.4            0               +3.4        0         0    3,718        partitions_R8_R9.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

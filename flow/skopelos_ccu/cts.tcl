@@ -13,6 +13,9 @@ set_dont_use $dont_use
 # The platform estimates clock wires at 51 ohm/um, which is M1. The
 # trees are routed on M4 to M7.
 set_wire_rc -clock -layer M5
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
 
 set block [ord::get_db_block]
 

@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage
 set block [ord::get_db_block]
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
 set dbu   [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 

@@ -14,7 +14,19 @@ set supply_layer  M7
 # unrepeated. At 100 um the repeaters of the west banks' 1,200 wires
 # stood in the strip beside the arm, and a trial global route of run
 # T11's tree overflowed 2,084 times, 1,270 of them in that strip.
-set repeater_spacing 150
+# At 150 um, u_bank3's buses, 180 um and more from the channel to their
+# loads in the corner, each took a repeater that could not stand over
+# u_bank2 and was legalized to one of its edges: with the M6 estimate
+# below, 311 at its west edge and 366 in the channel (trial S of run
+# T14). At 300 um none of them needs one.
+set repeater_spacing 300
+
+# Signal wires are estimated as M6 before global route. The platform's
+# estimate (32 ohm/um, between M2 and M3) made the placement's slew repair
+# put repeaters on most long buses, and on u_bank3's, even behind the pin
+# buffers below, 340 of them stood at u_bank2's west edge (run T14); the
+# arms' buses run on M6 and M7 (12 to 13 ohm/um).
+set signal_wire_layer M6
 
 # Partitions whose pins get a buffer each in the channel beside them
 # (place.tcl), with the buffer and the pins left out. u_bank3's buses

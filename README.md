@@ -57,25 +57,25 @@ trial's figures only.
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +9.2 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10); T13 +4.8 ps after the tree and -269.3 ps after detailed route (flow's extraction, no sign-off), missed | R6, R7, T10, T13 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10); T13 +4.8 ps after the tree and -269.3 ps after detailed route (flow's extraction, no sign-off), missed | R9, R7, T10, T13 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
 | `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +48.0 ps in flat timing at SS | T10 | not run |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +1.5 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R6, R7, T10 | new paths +16.9 ps at FF (E1) |
-| SLVT share | at most 32% of cells | `ccu_bank` 0.14%, `ccu_drain` 0.08%, top 3.50% | R6, R7, T10 | not run |
-| Utilization | bank 52%, drain engine 55% | 52.1% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R6, R7 | partitions unchanged |
-| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R6, R7, T11 | unchanged |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R9, R7, T10 | new paths +16.9 ps at FF (E1) |
+| SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 3.50% | R9, R7, T10 | not run |
+| Utilization | bank 52%, drain engine 55% | 52.2% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R9, R7 | partitions unchanged |
+| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R9, R7, T11 | unchanged |
 | Channels between partitions | at most 12 um | 11.89 um largest | T11 | unchanged |
 | Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10), three spacing violations against it (T13) | R6, R7, T10, T13 | not routed |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R6, R7, T10 | not run |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R9, R7, T10 | not run |
 | Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | T13 routed: 4 pins over at SS, worst 326.0 ps at a register's clock pin (T10 had 350.6 ps at a trunk buffer), missed | T10, T13 | not run |
-| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 47.6 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R6, R7, T10 | frozen tree |
-| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R6 sign-off bench | 6 cycles (`make eco-sim`) |
-| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R6 sign-off bench | 1001 (`make eco-sim`) |
+| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R9, R7, T10 | frozen tree |
+| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R9 sign-off bench | 6 cycles (`make eco-sim`) |
+| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R9 sign-off bench | 1001 (`make eco-sim`) |
 | Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, all proved (run V3) | V2, V3 | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E1) |
 | Flat timing across the hierarchy | met | fails on T10 (-281.3 ps, 1,827 pins over their slew limit); cause in record `flat_T10` | T10 | not run |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS, `skopelos_ccu` SIGNOFF FAIL (T10) | R6, R7, T10 | frozen check passes at every level on the trial (E1) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS, `skopelos_ccu` SIGNOFF FAIL (T10) | R9, R7, T10 | frozen check passes at every level on the trial (E1) |
 
 ## Layout
 
