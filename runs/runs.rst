@@ -52,6 +52,7 @@ its ``clk_noc`` figures are in the records.
    E1     top, ECO        global route     -48.5           -0.49           -13.7       --        --   see record   eco_E1.rst
    R8     ``ccu_bank``    GDS, sign-off    +7.6            0               -13.5       0         0    3,781        partitions_R8_R9.rst
    R9     ``ccu_bank``    GDS, sign-off    +8.4            0               +3.4        0         0    3,718        partitions_R8_R9.rst
+   T14    top             clock tree       +4.1 (tree)     0 (tree)        +4.8        open      --   see record   top_T14.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

@@ -103,3 +103,16 @@ nets, and the far ends of the pin buffers' nets stood 311 at
 150 um length limit wanted a repeater over ``u_bank2``, where none can
 stand, and legalization put it at one of its edges. Trial S was stopped
 in its tree stage. Trial S2 adds a length limit of 300 um.
+
+4 Clock check
+-------------
+
+The project's clock check (``flow/check/clock.tcl``) counted the
+partitions' clock pins among the top's port registers, since a partition
+pin is an endpoint of the top's inputs. It now leaves macros out of the
+port registers; they are reported with the macros' clock pins. On run
+T13's routed database at SS in ``func`` (the flow's extraction), the
+port registers of ``clk_core`` are 34.8 ps apart (-10.1 to +24.7 ps
+about the mean, 1,905 registers), where the check had given 320.5 ps
+from ``u_drain``'s pin, and those of ``clk_noc`` 25.3 ps apart. The
+slew verdict is unchanged: 4 pins over 80 ps, the worst 326.0 ps.

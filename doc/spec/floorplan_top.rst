@@ -408,12 +408,15 @@ from 10,588 to 2,229 in run T7.
 --------------------------
 
 Wires between the partitions and the corner run up to 360 um, mostly on
-M5 to M7. They are repeated at most 150 um apart at placement and after
-the tree, and no net drives more than 16 loads after repair. After
+M5 to M7. They are repeated at most 300 um apart at placement and after
+the tree, and no net drives more than 16 loads after repair. Until global
+route, the top's signal wires are estimated as M6 (11.9 ohm/um and 0.18
+fF/um), where its long buses run, instead of the platform's mean signal
+wire (32.3 ohm/um). After
 global route nothing is repaired: each buffer that the repair added
 there routed the whole grid again, and in run T13 it had added 86 in
 95 minutes when it was stopped. The ECO stage repairs on the routed
-layout's extraction. The spacing is derived from a BUFx8 at SS, with 27 ps of
+layout's extraction. The first spacing, 150 um, was derived from a BUFx8 at SS, with 27 ps of
 intrinsic delay, 0.67 kohm of drive and 0.82 fF of input, on M6 and M7
 (12 to 13 ohm/um and 0.15 to 0.18 fF/um). The delay of a repeated wire
 per micron is least at spans near 140 um and within a few percent of
@@ -422,6 +425,16 @@ it from 100 to 200 um, and the repair's own optimum for the platform is
 would be 80 to 120 um, but at 100 um the repeaters of the west banks'
 1,200 wires stood in the strip beside the arm and global route
 overflowed there (run T11).
+
+A repeater cannot stand over a partition. ``u_bank3``'s buses run 180
+um and more from the south channel to their loads in the corner, over
+``u_bank2``, so with spans of 150 um each took one, which legalization
+put at one of ``u_bank2``'s edges: with the platform's estimate, 783 of
+them at its west edge beside its own pins, where global route then
+turned the buses away round the south arm (runs T13 and T14); with the
+M6 estimate, 311 there and 366 in the channel (trial S of run T14).
+Spans of 300 um leave those buses whole, each driven or received by the
+buffer at its pin (10.6).
 
 In run T10, without these limits, a wire of 947 ps ran from ``u_bank3``
 to ``u_drain``, bank responses crossed spans of 150 um with 117 to 155 ps

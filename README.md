@@ -18,21 +18,22 @@ around the matrix engine's notch.
 ![Top level after detailed routing, run T13 (power nets hidden, not signed off)](runs/img/skopelos_ccu_T13_route.png)
 
 **The design is not signed off, and release 1.0 is not declared.**
-Both partitions were laid out again on outlines sized for their
-utilization targets: `ccu_bank` gives SIGNOFF PASS (run R6) and
-`ccu_drain` SIGNOFF PASS (run R7). The top's last whole sign-off is
-that of run T10 (SIGNOFF FAIL), on the old outlines. On the new
-outlines, run T13 (run T12's floorplan with the core reset register
-clocked 100 ps early) met timing after the tree on placement
-parasitics, and was routed to the end with no overflow, but the
-global route took `u_bank3`'s buses (771 pins) out of the channel between the
-south banks and round the strip under them, so the routed top misses
-setup by 269.3 ps at SS on the flow's extraction, with 976 pins over
-the slew limit and 3 router violations at `u_drain`'s west edge. The
-repair at global route that would buffer those wires took one global
-route per buffer and was stopped. The next step is the bank's west
-pins, now all on M4, split between M4 and M6 so that they can cross
-`u_bank2` from the channel (record `top_T13`). The
+Both partitions give SIGNOFF PASS on outlines sized for their
+utilization targets: `ccu_bank` in run R9 (its pins spread over its
+whole west edge, each SRAM clocked by a buffer of its own) and
+`ccu_drain` in run R7. The top's last whole sign-off is that of run T10
+(SIGNOFF FAIL), on the old outlines. On the new outlines, run T13 was
+routed to the end and misses setup by 269.3 ps at SS on the flow's
+extraction, because global route sent `u_bank3`'s buses round the strip
+under the south arm instead of over `u_bank2`. The cause, found in run
+T14's trials (record `top_T14`): the placement's repair stood a repeater
+on each of those buses at `u_bank2`'s west edge, where no cell can stand
+over the partition that they cross and where `u_bank2`'s own 771 pins
+leave, and global route turned the buses away from that spot. Run T14
+(a buffer at each of `u_bank3`'s pins) did not end its global route and
+was stopped; the top's flow now also estimates its signal wires as M6
+before global route and repeats them at most 300 um apart, and trial S2
+of those settings is recorded with its global route. The
 functional ECO revision exists as a patch with its bench runs (11 of 11
 pass) and as a scripted layout stage, tried to global route on run
 T10's database (trial E1); it has no routed database yet. Each open item
@@ -48,10 +49,10 @@ Each figure names the run that made it; the runs are recorded in
 [runs/](runs/runs.rst). Timing is at SS, 0.63 V, 100 C for setup and FF
 for hold, with 5% OCV and the specified uncertainty, on extracted
 parasitics. Partition figures are those of `signoff run` on the final
-databases of runs R6 and R7, built by `make` with the flow of commit
-10a5b67. The bank's ECO stage ran with the version before the hold
-buffers and clock swaps were added, which gives the bank the same
-database, since it has no hold miss or late port register. The top's
+databases of runs R9 (the flow of commit 87fd995, built by `make` at
+eight threads) and R7 (the flow of commit 10a5b67, built by `make`; the
+later changes to the common pin and clock-tree stages leave its stages
+as they were, record `partitions_R8_R9`). The top's
 figures are those of run T10 (commit 27c4e3a) unless T11 or T13 is named. The ECO revision has no final database, so its column holds the
 trial's figures only.
 
@@ -64,7 +65,7 @@ trial's figures only.
 | Utilization | bank 52%, drain engine 55% | 52.2% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R9, R7 | partitions unchanged |
 | Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R9, R7, T11 | unchanged |
 | Channels between partitions | at most 12 um | 11.89 um largest | T11 | unchanged |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10), three spacing violations against it (T13) | R6, R7, T10, T13 | not routed |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10), three spacing violations against it (T13) | R9, R7, T10, T13 | not routed |
 | Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R9, R7, T10 | not run |
 | Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | T13 routed: 4 pins over at SS, worst 326.0 ps at a register's clock pin (T10 had 350.6 ps at a trunk buffer), missed | T10, T13 | not run |
 | Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R9, R7, T10 | frozen tree |
@@ -146,13 +147,15 @@ What stands between the design and sign-off is listed with its reason
 in `signoff/pending`; the main items:
 
 - The top has not been laid out to GDS on the new outlines. Run T13
-  is routed but misses setup by 269.3 ps: the bank's 771 west pins, all
-  on M4 in 74 um of its edge, cannot all climb to M6 inside the 11.9 um
-  channel between `u_bank2` and `u_bank3`, so global route sends
-  `u_bank3`'s buses round the strip under the south arm. Repair at
-  global route is off for the top, since it routed the grid again for
-  each buffer (86 in 95 minutes). The core reset path into the
-  partitions is met by clocking its register 100 ps early.
+  is routed but misses setup by 269.3 ps: global route sent
+  `u_bank3`'s buses round the strip under the south arm, away from the
+  repeaters that the placement's repair had stood at `u_bank2`'s west
+  edge beside `u_bank2`'s own pins (record `top_T14`). Spreading the
+  bank's pins (run R8) took 82 of its 490 detoured nets off the detour;
+  run T14's pin buffers did not end their global route. Repair at global
+  route is off for the top, since it routed the grid again for each
+  buffer (86 in 95 minutes). The core reset path into the partitions is
+  met by clocking its register 100 ps early.
 - Run T10's misses (setup -48.5 ps, hold -12.2 ps, 70 slew pins, one
   short, view and equivalence items) stand until a new top is signed
   off. Their causes are addressed in the flow: routed views everywhere,
@@ -163,7 +166,7 @@ in `signoff/pending`; the main items:
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
   been 81.6 ps late behind a leaf at the end of a 51.9 fF branch), and
-  its hold is +1.8 ps and setup +5.1 ps; `ccu_bank`'s hold is +1.5 ps.
+  its hold is +1.8 ps and setup +5.1 ps; `ccu_bank`'s hold is +3.4 ps.
   Flat timing inside the top, which reads 4 to 6 ps worse hold inside a
   block, has not been run on them.
 - The ECO revision has no routed database: its detailed route needs
