@@ -7,11 +7,11 @@ Run T14: u_bank3's buses over u_bank2
 
 Run T13's routed top missed setup by 269.3 ps at SS because global
 route sent most of ``u_bank3``'s buses round the south arm (record
-top_T13). Three trials to global route and run T14 looked for the cause
-and removed it. The trials ran the top's stages by hand in scratch
-folders, on a copy of the scripts taken when each started; T14 ran by
-``make`` with the scripts of the commit that adds this record (eight
-threads to global route).
+top_T13). Run T14 and four trials towards global route (P, Q, S and
+S2) looked for the cause and for a way round it. The trials ran the top's stages by hand in scratch
+folders, on a copy of the scripts taken when each started (four to
+ten threads); T14 ran by ``make`` at eight threads with the scripts of
+commit e3454e2, S2 with those of commit 17fe890.
 
 Detours are counted from the global route's guides: a net is detoured
 where its guides are longer than one and a half times its pins' half
@@ -25,7 +25,7 @@ Trial P read a bank view whose pins were moved to run R8's places
 channels between partitions closed to the global placer and trunk spans
 of at most 75 um. Trial Q added repeaters at most 300 um apart instead
 of 150 um. Both started from run T13's floorplan stages with the moved
-pins.
+pins; P read run R6's timing views of the bank and Q run R8's.
 
 .. table:: Global route of run T13 and of trials P and Q
 
@@ -93,7 +93,8 @@ ended it before it drew its map.
 3 Trials S and S2
 -----------------
 
-Trial S kept T14's pin buffers and estimated signal wires as M6 (11.9
+Trials S and S2 started from run T14's floorplan stages with run R9's
+views. Trial S kept T14's pin buffers and estimated signal wires as M6 (11.9
 ohm/um) before global route instead of the platform's 32 ohm/um
 (``signal_wire_layer``). The placement's last repair still found 652
 slew and 792 fanout violations and inserted 5,148 buffers on 2,631
@@ -102,7 +103,22 @@ nets, and the far ends of the pin buffers' nets stood 311 at
 180 um and more from the channel to their loads in the corner, so the
 150 um length limit wanted a repeater over ``u_bank2``, where none can
 stand, and legalization put it at one of its edges. Trial S was stopped
-in its tree stage. Trial S2 adds a length limit of 300 um.
+in its tree stage. Trial S2 adds a length limit of 300 um, the settings
+that the top's flow now has.
+
+In S2 the placement's last repair inserted 3,694 buffers on 1,476 nets
+(652 slew and 792 fan-out violations first), and no cell of the pin
+buffers' nets stood in the channel or over the south arm any more: the
+far ends of 676 of them were the corner's own cells within 14 um of
+``u_bank2``'s west edge (x = 120 to 140 um), the rest farther west.
+After the tree, setup was +1.0 ps at SS and hold +4.4 ps at FF on
+placement parasitics (3,341 hold buffers). Its global route was still
+in its overflow rounds after 75 minutes (26 rounds) and was stopped at
+the end of the session's time for runs. The same settings by ``make``
+at eight threads (the top's floorplan to its tree in the build folder)
+gave +0.8 ps and +4.4 ps after the tree, with the partitions' registers
+601.8 to 631.4 ps, 29.6 ps apart after the four balance rounds; its
+global route was stopped with S2's.
 
 4 Clock check
 -------------
@@ -116,3 +132,17 @@ port registers of ``clk_core`` are 34.8 ps apart (-10.1 to +24.7 ps
 about the mean, 1,905 registers), where the check had given 320.5 ps
 from ``u_drain``'s pin, and those of ``clk_noc`` 25.3 ps apart. The
 slew verdict is unchanged: 4 pins over 80 ps, the worst 326.0 ps.
+
+5 Open
+------
+
+- No global route of the top's current flow has ended. With the
+  repeaters gone from the south arm, ``u_bank3``'s buses land on the
+  corner's cells at ``u_bank2``'s west edge, where ``u_bank2``'s own
+  771 pins leave on M4; where the overflow stands was not seen (the
+  congestion script's trial ran out of its time before drawing its map).
+  A band without cells along that edge, or loads kept farther into the
+  corner, is the next step to try.
+- The partitions' registers were 44.0 ps apart at global route in trial
+  P and 29.6 ps after the tree of the current flow, against 12.5 ps
+  that the balance aims at.

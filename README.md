@@ -32,8 +32,9 @@ over the partition that they cross and where `u_bank2`'s own 771 pins
 leave, and global route turned the buses away from that spot. Run T14
 (a buffer at each of `u_bank3`'s pins) did not end its global route and
 was stopped; the top's flow now also estimates its signal wires as M6
-before global route and repeats them at most 300 um apart, and trial S2
-of those settings is recorded with its global route. The
+before global route and repeats them at most 300 um apart, which
+clears the south arm of repeaters, but the global route of those
+settings (trial S2) had not ended after 75 minutes either. The
 functional ECO revision exists as a patch with its bench runs (11 of 11
 pass) and as a scripted layout stage, tried to global route on run
 T10's database (trial E1); it has no routed database yet. Each open item
@@ -152,7 +153,10 @@ in `signoff/pending`; the main items:
   repeaters that the placement's repair had stood at `u_bank2`'s west
   edge beside `u_bank2`'s own pins (record `top_T14`). Spreading the
   bank's pins (run R8) took 82 of its 490 detoured nets off the detour;
-  run T14's pin buffers did not end their global route. Repair at global
+  with pin buffers, the M6 wire estimate and 300 um spans no repeater
+  stands in the south arm, but no global route of those settings has
+  ended (run T14, trial S2): the corner's edge at `u_bank2` is the next
+  place to look. Repair at global
   route is off for the top, since it routed the grid again for each
   buffer (86 in 95 minutes). The core reset path into the partitions is
   met by clocking its register 100 ps early.
