@@ -27,9 +27,9 @@ routed to the end and misses setup by 269.3 ps at SS on the flow's
 extraction, because global route sent `u_bank3`'s buses round the strip
 under the south arm instead of over `u_bank2`. The cause, found in run
 T14's trials (record `top_T14`): the placement's repair stood a repeater
-on each of those buses at `u_bank2`'s west edge, where no cell can stand
-over the partition that they cross and where `u_bank2`'s own 771 pins
-leave, and global route turned the buses away from that spot. Run T14
+on each of those buses at `u_bank2`'s west edge (a repeater cannot
+stand over the partition that the buses cross), beside `u_bank2`'s own
+771 pins, and global route turned the buses away from that spot. Run T14
 (a buffer at each of `u_bank3`'s pins) did not end its global route and
 was stopped; the top's flow now also estimates its signal wires as M6
 before global route and repeats them at most 300 um apart, which
