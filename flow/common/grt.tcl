@@ -76,6 +76,82 @@ if {[info exists region_adjustments]} {
   }
 }
 
+# The gcells that a partition's edge without pins crosses, on the layers
+# that the partition blocks (closed_partition_edges, instance and edge
+# pairs). Typed as plain cells (partition_cells.tcl), the partitions
+# leave those gcells open, and the router then turned wires there from
+# one layer to another, on tracks that a via cannot use beside the
+# partition's obstruction or the power grid's keep-out around it.
+if {[info exists closed_partition_edges]} {
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  foreach {name edge} $closed_partition_edges {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    set west  [expr {[$box xMin] / $dbu}]
+    set east  [expr {[$box xMax] / $dbu}]
+    set south [expr {[$box yMin] / $dbu}]
+    set north [expr {[$box yMax] / $dbu}]
+
+    # Obstruction layers, and how far the top's own obstructions over the
+    # partition reach past its edge
+    set layers {}
+    foreach shape [[$inst getMaster] getObstructions] {
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] >= 2 && [$layer getName] ni $layers} {
+        lappend layers [$layer getName]
+      }
+    }
+    set reach 0.0
+    foreach obstruction [$block getObstructions] {
+      set area [$obstruction getBBox]
+      if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax] &&
+          [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        set beyond [dict get [dict create \
+          west  [expr {[$box xMin] - [$area xMin]}] east  [expr {[$area xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$area yMin]}] north [expr {[$area yMax] - [$box yMax]}]] $edge]
+        set reach [expr {max($reach, $beyond / $dbu)}]
+      }
+    }
+
+    # Each region reaches one gcell (at most 0.6 um) past the gcells to be
+    # closed, because the router leaves a region's first and last gcells
+    # at full capacity when the adjustment is 1.0. Horizontal layers lose
+    # the edge into the gcell at the partition's edge, vertical layers the
+    # edges inside it.
+    set gcell 0.6
+    set low_x  [expr {$west - $reach - 2 * $gcell}]
+    set low_y  [expr {$south - $reach - 2 * $gcell}]
+    set high_x [expr {$east + $reach + 2 * $gcell}]
+    set high_y [expr {$north + $reach + 2 * $gcell}]
+    switch $edge {
+      west  {
+        set across [list $low_x $low_y [expr {$west - 0.01}] $high_y]
+        set along  [list [expr {$west - $reach - $gcell}] $low_y [expr {$west + $gcell}] $high_y]
+      }
+      east  {
+        set across [list [expr {$east - $gcell}] $low_y $high_x $high_y]
+        set along  [list [expr {$east - $gcell}] $low_y [expr {$east + $reach + $gcell}] $high_y]
+      }
+      south {
+        set across [list $low_x $low_y $high_x [expr {$south - 0.01}]]
+        set along  [list $low_x [expr {$south - $reach - $gcell}] $high_x [expr {$south + $gcell}]]
+      }
+      north {
+        set across [list $low_x [expr {$north - $gcell}] $high_x $high_y]
+        set along  [list $low_x [expr {$north - $gcell}] $high_x [expr {$north + $reach + $gcell}]]
+      }
+    }
+    set edge_direction [expr {$edge in {west east} ? "VERTICAL" : "HORIZONTAL"}]
+    foreach name $layers {
+      set direction [[[ord::get_db_tech] findLayer $name] getDirection]
+      set area [expr {$direction eq $edge_direction ? $along : $across}]
+      set_global_routing_region_adjustment $area -layer $name -adjustment 1.0
+    }
+    utl::report "[$inst getName]: $edge edge gcells closed on $layers, [format %.3f $reach] um keep-out"
+  }
+}
+
 # ----------------------------------------------------------------------
 # Route and repair
 # ----------------------------------------------------------------------

@@ -92,6 +92,13 @@ set layer_adjustments {
 # with 68 overflows, against 17,921 with M7 alone opened over u_drain.
 set grt_cell_masters {ccu_bank ccu_drain}
 
+# u_drain's west edge has no pins and stands in the middle of a gcell,
+# 0.3 um inside its power-grid keep-out. Run T17's detailed route left
+# all of its last 24 markers there (M4 to M6, x 25.2 to 25.6 um) after
+# twenty passes, and rose to 99 by the 25th, so that gcell is closed to
+# global route on the layers that u_drain blocks.
+set closed_partition_edges {u_drain west}
+
 # Global route puts the critical nets on the layers of least resistance.
 # The signal wires were estimated as M6 up to the tree, and run T16's
 # global route, which left most of the west arm's buses on M3 (36
