@@ -160,42 +160,54 @@ set data_inputs [lmap port [all_inputs] {
 }]
 set port_cells [get_fanout -from $data_inputs -endpoints_only -only_cells]
 lappend port_cells {*}[get_fanin -to [all_outputs] -startpoints_only -only_cells]
+
+# Registers and their mean by clock. Run T18's top took the mean of its
+# clk_core and clk_noc port registers together (292.1 ps), and every
+# clk_core port register's clock path, some 650 ps, went to SLVT.
 set port_clocks [dict create]
 foreach cell $port_cells {
   set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
   if {[llength $pin] == 1} {
-    dict set port_clocks [get_full_name $pin] [lindex $pin 0]
+    set clock [get_full_name [get_property $pin clocks]]
+    dict set port_clocks $clock [get_full_name $pin] [lindex $pin 0]
   }
 }
-set total 0.0
-dict for {name pin} $port_clocks {
-  set total [expr {$total + [clock_middle $pin]}]
+set means [dict create]
+dict for {clock pins} $port_clocks {
+  set total 0.0
+  dict for {name pin} $pins {
+    set total [expr {$total + [clock_middle $pin]}]
+  }
+  dict set means $clock [expr {$total / [dict size $pins]}]
 }
-set mean [expr {$total / max(1, [dict size $port_clocks])}]
 
 set clock_swaps [dict create]
-dict for {name pin} $port_clocks {
-  if {[clock_middle $pin] - $mean <= $skew_guard} {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
+dict for {clock pins} $port_clocks {
+  dict for {name pin} $pins {
+    if {[clock_middle $pin] - [dict get $means $clock] <= $skew_guard} {
+      continue
     }
-    set inst [$driver getInst]
-    if {[regexp {^BUF.*_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
-      dict set clock_swaps [$inst getName] $inst
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[regexp {^BUF.*_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+        dict set clock_swaps [$inst getName] $inst
+      }
+      set net [[$inst findITerm A] getNet]
     }
-    set net [[$inst findITerm A] getNet]
   }
 }
 dict for {name inst} $clock_swaps {
   swap $inst SL
 }
-utl::report [format "ECO port clocks: %d clock buffers to SLVT, port registers' mean %.1f ps" \
-  [dict size $clock_swaps] $mean]
+dict for {clock mean} $means {
+  utl::report [format "ECO port clocks: %s port registers' mean %.1f ps" $clock $mean]
+}
+utl::report "ECO port clocks: [dict size $clock_swaps] clock buffers to SLVT"
 
 # Pins over a limit, from the violator report
 proc missing_pins {args} {
