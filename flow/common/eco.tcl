@@ -389,7 +389,7 @@ proc split_net {net} {
       }]
       set location [lmap coordinate $centre {expr {double($coordinate) / $::units}}]
       set buffer [insert_buffer -buffer_cell $::split_buffer -load_pins $pins \
-                    -location $location -buffer_name eco_split -net_name eco_split]
+                    -location $location -buffer_name eco_split -net_name eco_split_net]
       set inst [$::block findInst [get_full_name $buffer]]
       dict set ::split_buffers [$inst getName] $inst
       lappend changed [[$inst findITerm Y] getNet]
@@ -446,7 +446,7 @@ if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
     set net  [$term getNet]
     set location [lmap coordinate [term_centre $term] {expr {double($coordinate) / $units}}]
     set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-                  -location $location -buffer_name eco_hold -net_name eco_hold]
+                  -location $location -buffer_name eco_hold -net_name eco_hold_net]
     set inst [$block findInst [get_full_name $buffer]]
     dict set split_buffers [$inst getName] $inst
     dict set rerouted [$net getName] $net

@@ -28,6 +28,22 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# A net that shares its name with an instance makes the netlist illegal
+# Verilog. Run T18's ECO named its split buffers and their output nets
+# alike, and sign-off's Yosys stopped on the netlist.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _1
+    }
+    $net rename $new_name
+    utl::report "net $name renamed $new_name"
+  }
+}
+
 write_db     $build/9_final.odb
 write_def    $build/9_final.def
 write_verilog $build/9_final.v
