@@ -10,8 +10,8 @@ reached. Timing is setup at SS, 0.63 V, 100 C and hold at FF, with 5%
 OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
-R1 and R2, and by ``signoff run`` on the final databases for R3 to R9
-and T10; T11's are after the tree, with placement parasitics, T13's on the
+R1 and R2, and by ``signoff run`` on the final databases for R3 to R9,
+T10 and T18; T11's are after the tree, with placement parasitics, T13's on the
 flow's extraction of its detailed route, with no repair after the tree,
 and E1's
 on T10's extracted parasitics and the changed nets' estimates.
@@ -57,6 +57,7 @@ its ``clk_noc`` figures are in the records.
    T15    top             clock tree       +0.8 (tree)     0 (tree)        +4.4        open      --   see record   top_T15_T16.rst
    T16    top             global route     -182.8          -60.86          -7.7        0         --   see record   top_T15_T16.rst
    T17    top             route, stopped   -11.6 (GRT)     -0.09 (GRT)     -2.1 (GRT)  0         24   see record   top_T15_T16.rst
+   T18    top             GDS, sign-off    -1.8            -0.002          -2.1        0         0    9,130        top_T18.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

@@ -13,6 +13,20 @@ ccu_bank,setup_slack_ns,0.009153
 ccu_bank,synth_cells,25120
 ccu_bank,timed_endpoints,17232
 ccu_bank,wire_length_um,218160
+ccu_bank-eco,bench_drain_flit_permille,1001
+ccu_bank-eco,bench_load_hit_cycles,6
+ccu_bank-eco,cell_area_um2,3717.68
+ccu_bank-eco,core_area_um2,10015.8
+ccu_bank-eco,die_area_um2,10670.6
+ccu_bank-eco,excepted_endpoints,0
+ccu_bank-eco,exceptions,4
+ccu_bank-eco,hold_slack_ns,0.003414
+ccu_bank-eco,period_ns,1.25
+ccu_bank-eco,power_mw,17.4118
+ccu_bank-eco,setup_slack_ns,0.008416
+ccu_bank-eco,synth_cells,25120
+ccu_bank-eco,timed_endpoints,17232
+ccu_bank-eco,wire_length_um,219457
 ccu_drain,bench_drain_flit_permille,1001
 ccu_drain,bench_load_hit_cycles,6
 ccu_drain,cell_area_um2,4624.81
@@ -27,6 +41,20 @@ ccu_drain,setup_slack_ns,0.005095
 ccu_drain,synth_cells,24341
 ccu_drain,timed_endpoints,28744
 ccu_drain,wire_length_um,238594
+ccu_drain-eco,bench_drain_flit_permille,1001
+ccu_drain-eco,bench_load_hit_cycles,6
+ccu_drain-eco,cell_area_um2,4624.81
+ccu_drain-eco,core_area_um2,11185
+ccu_drain-eco,die_area_um2,11879.4
+ccu_drain-eco,excepted_endpoints,0
+ccu_drain-eco,exceptions,4
+ccu_drain-eco,hold_slack_ns,0.001841
+ccu_drain-eco,period_ns,1.25
+ccu_drain-eco,power_mw,13.7859
+ccu_drain-eco,setup_slack_ns,0.005095
+ccu_drain-eco,synth_cells,24341
+ccu_drain-eco,timed_endpoints,28744
+ccu_drain-eco,wire_length_um,238594
 skopelos_ccu,bench_drain_flit_permille,1001
 skopelos_ccu,bench_load_hit_cycles,6
 skopelos_ccu,cell_area_um2,8468.56

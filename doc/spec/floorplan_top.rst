@@ -484,3 +484,15 @@ overflow rounds (runs T14 and T16). As cells, run T17 routed without
 overflow in nine rounds, and one net of the 3,477 that reach a partition
 was detoured.
 
+
+As cells, the partitions' edges no longer close the gcells that they
+cross, and the router turned wires from one layer to another in the
+gcell column at ``u_drain``'s west edge (x 25.08 to 25.65 um), where
+M6 is free only west of the power grid's keep-out at 25.236 um and M4
+and M5 only west of the edge at 25.536 um. Every one of the 24 markers
+left after run T17's twentieth detailed-route pass stood in that column.
+That edge carries no pins, so its gcells are closed to global route on
+M2 to M6, the layers that ``u_drain`` blocks: on the horizontal layers
+the edge into the column, on the vertical layers the column itself.
+Closed, the column held the M6 guides of one net at the drain's
+northwest corner (run T18), against 49 M6 and 20 M5 guides in run T17.

@@ -15,33 +15,27 @@ the cache bank `ccu_bank` (hardened once, placed four times), the drain
 engine `ccu_drain`, and the top `skopelos_ccu` on an L-shaped outline
 around the matrix engine's notch.
 
-![Top level after detailed routing, run T13 (power nets hidden, not signed off)](runs/img/skopelos_ccu_T13_route.png)
+![Top level after routing, run T18 (power nets hidden, not signed off)](runs/img/skopelos_ccu_route.png)
 
 **The design is not signed off, and release 1.0 is not declared.**
 Both partitions give SIGNOFF PASS on outlines sized for their
-utilization targets: `ccu_bank` in run R9 (its pins spread over its
-whole west edge, each SRAM clocked by a buffer of its own) and
-`ccu_drain` in run R7. The top's last whole sign-off is that of run T10
-(SIGNOFF FAIL), on the old outlines. On the new outlines, run T13 was
-routed to the end and missed setup by 269.3 ps, because global route
-sent `u_bank3`'s buses round the south arm. Runs T15 to T17 found two
-causes (record `top_T15_T16`): the buffers at `u_bank3`'s pins were
-all placed above the partition and packed into the top of the south
-channel, and the global router gave the partitions' free layers too
-little capacity (none on M7 over `u_drain`, about two fifths of M6 over
-each bank), although their abstracts leave those layers open. With the
-buffers beside their pins and the partitions typed as plain cells while
-the router builds its grid, run T17's global route ended without
-overflow, with one detoured net of the 3,477 that reach a partition,
--11.6 ps of setup at SS and -2.1 ps of hold at FF. Its detailed route
-stood at 24 violations after nineteen passes (after ten, 28 of 42 were
-against `u_drain`'s obstructions at its west edge) and had not ended
-when the session stopped, so the top has no final database on the new
-outlines.
+utilization targets: `ccu_bank` in run R9 and `ccu_drain` in run R7,
+and again as the ECO revision hands them off. Run T18 took the top on
+the new outlines to GDS and sign-off for the first time (record
+`top_T18`): its detailed route ended clean after the gcells at
+`u_drain`'s west edge were closed to global route, and the ECO stage
+brought setup from -106.8 ps to -1.8 ps at SS. Sign-off passes every
+check of the top but three, in a run split into DRC and LVS and the rest:
+377 pins over the slew limit, each a single-load long wire that the ECO
+stage cannot split, one clock pin 1.2 ps over its 60 ps limit at TT, and 1.8 ps of setup and 2.1 ps of hold on three
+endpoints. The own checks fail on 23 clock pins over the 80 ps clock
+slew limit and on flat timing (-11.8 ps at SS); the partitions'
+registers stand 35.2 ps apart at global route against the
+specification's 12.5 ps.
 The functional ECO revision exists as a patch with its bench runs (11 of
 11 pass) and as a scripted layout stage, tried to global route on run
-T10's database (trial E1); it has no routed database yet. Each open item
-stands in `signoff/pending` with its figure.
+T10's database (trial E1); it has no routed database on run T18 yet.
+Each open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
 its reason from a report: the transmit FIFO's write-pointer
@@ -57,30 +51,30 @@ databases of runs R9 (the flow of commit 87fd995, built by `make` at
 eight threads) and R7 (the flow of commit 10a5b67, built by `make`; the
 later changes to the common pin and clock-tree stages leave its stages
 as they were, record `partitions_R8_R9`). The top's
-figures are those of run T10 (commit 27c4e3a) unless T11, T13 or T17 (commit b3fceed) is named. The ECO revision has no final database, so its column holds the
+figures are those of run T18 (flow of commit 52d4848 to the ECO stage, final stage of commit 61b2e52; record `top_T18`), by `signoff run` in two parts (DRC and LVS, and the rest), unless T10, T11 or T13 is named. The ECO revision has no final database, so its column holds the
 trial's figures only.
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top -48.5 ps (T10); T13 -269.3 ps after detailed route (flow's extraction, no sign-off); T17 +0.8 ps after the tree and -11.6 ps at global route, missed | R9, R7, T10, T13, T17 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
-| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +48.0 ps in flat timing at SS | T10 | not run |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top -3.0 ps at FF and -12.2 ps at SS, missed | R9, R7, T10 | new paths +16.9 ps at FF (E1) |
-| SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 3.50% | R9, R7, T10 | not run |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top -1.8 ps (1 endpoint), missed; flat timing -11.8 ps (2 endpoints) | R9, R7, T18 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
+| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +22.7 ps in flat timing at SS | T18 | not run |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top func -0.01 ps and shift -2.1 ps at FF (3 endpoints), missed | R9, R7, T18 | new paths +16.9 ps at FF (E1) |
+| SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 4.23% | R9, R7, T18 | not run |
 | Utilization | bank 52%, drain engine 55% | 52.2% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R9, R7 | partitions unchanged |
 | Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R9, R7, T11 | unchanged |
-| Channels between partitions | at most 12 um | 11.89 um largest | T11 | unchanged |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | partitions routed within them with no router violation; the top with one M6 short against `u_drain`'s obstruction (T10), three spacing violations against it (T13), 42 router markers after ten passes of an unfinished route, 28 of them there (T17) | R9, R7, T10, T13, T17 | not routed |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.364% | R9, R7, T10 | not run |
-| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | T13 routed: 4 pins over at SS, worst 326.0 ps at a register's clock pin (T10 had 350.6 ps at a trunk buffer), missed | T10, T13 | not run |
-| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top 29.4 ps | R9, R7, T10 | frozen tree |
+| Channels between partitions | at most 12 um | 11.89 um largest | T18 | unchanged |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | every level routed within them with no router violation; sign-off's routing check passes at the top | R9, R7, T18 | not routed |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.39% (VDD) and 1.26% (VSS) | R9, R7, T18 | not run |
+| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | 23 pins over at SS, worst 122.0 ps at leaf buffers' inputs of the top's register tree, missed | T18 | not run |
+| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top `clk_core` -44.6 to +24.1 ps (own clock check, func SS) | R9, R7, T18 | frozen tree |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R9 sign-off bench | 6 cycles (`make eco-sim`) |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R9 sign-off bench | 1001 (`make eco-sim`) |
 | Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, all proved (run V3) | V2, V3 | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E1) |
-| Flat timing across the hierarchy | met | fails on T10 (-281.3 ps, 1,827 pins over their slew limit); cause in record `flat_T10` | T10 | not run |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS, `skopelos_ccu` SIGNOFF FAIL (T10) | R9, R7, T10 | frozen check passes at every level on the trial (E1) |
+| Flat timing across the hierarchy | met | fails on T18: -11.8 ps setup at SS, -0.0 ps hold at FF, 421 pins over their slew limit; T10 read -281.3 ps (record `flat_T10`) | T18 | not run |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS; `skopelos_ccu` no whole run: electrical and slack open, clocks failed (one pin), every other check passes (DRC in the record) | R9, R7, T18 | frozen check passes at every level on the trial (E1) |
 
 ## Layout
 
@@ -150,27 +144,25 @@ does not measure; none of them replaces or repeats a check of
 What stands between the design and sign-off is listed with its reason
 in `signoff/pending`; the main items:
 
-- The top has not been laid out to GDS on the new outlines. Run T17's
-  detailed route (after a global route without overflow) stood at 24
-  violations after nineteen passes; after ten, 28 of its 42 were where
-  M6 and its vias meet the 0.3 um keep-out round `u_drain`'s west edge,
-  which the global router no longer widens to whole gcells since it
-  reads the partitions as plain cells. Bands closed to global route
-  along the partitions' edges without pins left as many guides at that
-  edge in a trial and were not taken. Setup at global route is -11.6 ps at SS,
-  with slews up to 538 ps on the west banks' buses, left to the ECO
-  stage.
-  The partitions' registers are 35.2 ps apart on run T17's global-route
+- The top's slew misses (run T18, 377 pins at SS, worst 574.4 ps) are
+  single-load long wires from the top's pin buffers and repeaters to the
+  partitions' pins. The ECO stage splits a net's loads into clusters and
+  so leaves a net with one load as routed; such wires need repeaters at
+  mid-span, placed and routed before detailed route.
+- Setup at SS misses by 1.8 ps on one endpoint and hold at FF by 2.1 ps
+  on the reset synchronizer's input in shift mode (run T18). Detailed
+  route cost 93 ps of setup against global route, mostly between the
+  top's own registers, whose arrivals spread wider on the routed tree.
+- The clock-path slew limit of 80 ps is missed at 23 pins at SS, the
+  inputs of leaf buffers of the top's register tree (worst 122.0 ps).
+  The partitions' registers are 35.2 ps apart on run T18's global-route
   wires against the 12.5 ps that the specification derives; the trunk
-  is balanced after the tree only. Repair at global route stays off for
-  the top. The core reset path into the partitions is met by clocking
-  its register 100 ps early.
-- Run T10's misses (setup -48.5 ps, hold -12.2 ps, 70 slew pins, one
-  short, view and equivalence items) stand until a new top is signed
-  off. Their causes are addressed in the flow: routed views everywhere,
-  slew limits on the views' pins, designed trunks balanced after the
-  tree (a balance on global-route wires was tried in run T13 and
-  removed), repeaters and a fan-out limit.
+  is balanced after the tree only, and a balance by SLVT twins on the
+  routed wires (trial, record `top_T18`) cost 18.8 ps of hold. Repair at
+  global route stays off for the top. The core reset path into the
+  partitions is met by clocking its register 100 ps early.
+- DRC of the top (run T18) is in the record; run T10's other misses
+  (view and equivalence items) are closed.
 - The partitions' margins are thin: `ccu_drain`'s port registers are
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
@@ -178,9 +170,10 @@ in `signoff/pending`; the main items:
   its hold is +1.8 ps and setup +5.1 ps; `ccu_bank`'s hold is +3.4 ps.
   Flat timing inside the top, which reads 4 to 6 ps worse hold inside a
   block, has not been run on them.
-- The ECO revision has no routed database: its detailed route needs
-  about 30 GB, as the top's, and was not run (trial E1 to global route
-  on run T10's database).
+- The ECO revision has no routed database: its layout stage needs a
+  base final top, which run T18 gave only at the end of this work (trial
+  E1 to global route on run T10's database). Its partitions give SIGNOFF
+  PASS as handed off (unchanged against the base revision).
 - A core reset can move the transmit FIFO's write pointer by several
   bits at once. If the synchronized `core_up` resolves a cycle after the
   pointer bits, one cycle may show a mixed pointer; this was found by
