@@ -237,8 +237,19 @@ loads each.
                                    hold +0.3 ps, 421 pins over their slew limit
    flat timing, func FF    fail    ``clk_core`` hold -0.0 ps (1 endpoint),
                                    102 pins over their slew limit
+   flat timing, shift SS   fail    ``clk_core`` hold -1.0 ps (1 endpoint),
+                                   setup met, 421 pins over their slew limit
+   flat timing, shift FF   not     not ended when this record was written
+                           ended
    ======================  ======  ============================================
 
-Flat timing and sign-off through the partitions' views now read the
-same worst path within 10 ps (-11.8 against -1.8 ps), where run T10
-read -281.3 against -48.5 ps.
+The scan shift simulation of the top (``make scan-shift-skopelos_ccu
+DB=9_final``), the four-state netlist run and sign-off's DRC had not
+ended when this record was written, 50 minutes into each on a loaded
+machine (the top's scan shift took 36 minutes in trial E1), so they are
+not counted here, as passed or failed.
+
+Flat timing and sign-off through the partitions' views now read setup
+at SS within 10 ps of each other (-11.8 against -1.8 ps), where run T10
+read -281.3 against -48.5 ps. Whether both name the same worst path was
+not read.
