@@ -239,8 +239,8 @@ loads each.
                                    102 pins over their slew limit
    flat timing, shift SS   fail    ``clk_core`` hold -1.0 ps (1 endpoint),
                                    setup met, 421 pins over their slew limit
-   flat timing, shift FF   not     not ended when this record was written
-                           ended
+   flat timing, shift FF   fail    ``clk_core`` hold -3.5 ps (2 endpoints),
+                                   setup met, 102 pins over their slew limit
    ======================  ======  ============================================
 
 The scan shift simulation of the top (``make scan-shift-skopelos_ccu
