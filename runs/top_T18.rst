@@ -197,6 +197,8 @@ verdict of SIGNOFF PASS or FAIL.
    clocks       fail    one clock pin over 60 ps at TT in both modes,
                         61.2 ps at ``u_receive_unit/fill_valid[3]``'s
                         register
+   drc          pass    329 of 1,645 windows, the stock blocks' 16 rules
+                        not judged
    lvs          pass    metal and vias traced to the cells' and
                         partitions' pins
    ir           pass    1.39% on VDD, 1.26% on VSS
@@ -243,11 +245,12 @@ loads each.
                                    setup met, 102 pins over their slew limit
    ======================  ======  ============================================
 
-The scan shift simulation of the top (``make scan-shift-skopelos_ccu
-DB=9_final``), the four-state netlist run and sign-off's DRC had not
-ended when this record was written, 50 minutes into each on a loaded
-machine (the top's scan shift took 36 minutes in trial E1), so they are
-not counted here, as passed or failed.
+Sign-off's DRC passed in 3,284 s (its deck ran on 329 of the die's
+1,645 windows, and 237,192 markers lie in the 16 rules that stock blocks
+break too, which it does not judge). The top's scan shift simulation
+(``make scan-shift-skopelos_ccu DB=9_final``) passed all 16 chains in
+3,400 s. The four-state netlist run had not ended when this record was
+written, so it is not counted here, as passed or failed.
 
 Flat timing and sign-off through the partitions' views now read setup
 at SS within 10 ps of each other (-11.8 against -1.8 ps), where run T10

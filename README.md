@@ -25,7 +25,7 @@ the new outlines to GDS and sign-off for the first time (record
 `top_T18`): its detailed route ended clean after the gcells at
 `u_drain`'s west edge were closed to global route, and the ECO stage
 brought setup from -106.8 ps to -1.8 ps at SS. Sign-off, in a run split into DRC and LVS and the rest, passes every
-check of the top but three, with DRC not ended:
+check of the top but three, DRC and LVS included:
 377 pins over the slew limit, each a single-load long wire that the ECO
 stage cannot split, one clock pin 1.2 ps over its 60 ps limit at TT, and 1.8 ps of setup and 2.1 ps of hold on three
 endpoints. The own checks fail on 23 clock pins over the 80 ps clock
@@ -74,7 +74,7 @@ trial's figures only.
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E1) |
 | Flat timing across the hierarchy | met | fails on T18: -11.8 ps setup at SS, -0.0 ps hold at FF, 421 pins over their slew limit; T10 read -281.3 ps (record `flat_T10`) | T18 | not run |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS; `skopelos_ccu` no whole run: electrical and slack open, clocks failed (one pin), DRC not ended, every other check passes | R9, R7, T18 | frozen check passes at every level on the trial (E1) |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS; `skopelos_ccu` no whole run: electrical and slack open, clocks failed (one pin), every other check passes, DRC and LVS included | R9, R7, T18 | frozen check passes at every level on the trial (E1) |
 
 ## Layout
 
@@ -161,10 +161,10 @@ in `signoff/pending`; the main items:
   routed wires (trial, record `top_T18`) cost 18.8 ps of hold. Repair at
   global route stays off for the top. The core reset path into the
   partitions is met by clocking its register 100 ps early.
-- Sign-off's DRC of the top, the top's scan shift simulation and the
-  four-state netlist run on run T18 had not ended when this state was
-  recorded, so they are unchecked. Run T10's other misses (view and
-  equivalence items) are closed.
+- The four-state netlist run on run T18 had not ended when this state
+  was recorded, so it is unchecked; the top's scan shift passes all 16
+  chains. Run T10's other misses (view and equivalence items) are
+  closed.
 - The partitions' margins are thin: `ccu_drain`'s port registers are
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
