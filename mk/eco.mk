@@ -139,12 +139,12 @@ $(ECO_TOP)/limit_cone.v: $(ECO_SRC)/.applied flow/skopelos_ccu/eco_limit_synth.t
 # Netlist edit, placement of the new cells and global route of the
 # changed nets, then their detailed route. The route reads the whole top
 # and needs about as much memory as the flow's route stage.
-$(ECO_TOP)/eco_grt.odb: $(ECO_BASE)/9_final.odb $(ECO_TOP)/limit_cone.v flow/skopelos_ccu/eco_limit.tcl \
+$(ECO_TOP)/eco_grt.odb: $(ECO_BASE)/9_final.odb $(ECO_TOP)/limit_cone.v flow/skopelos_ccu/eco_limit.tcl flow/common/eco_route.tcl \
                        flow/common/partition_cells.tcl
 	@mkdir -p $(ECO_LOGS)
 	$(call eco_openroad,eco_limit,eco_limit,CONE=$(ECO_TOP)/limit_cone.v)
 
-$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/eco_grt.odb flow/skopelos_ccu/eco_limit_route.tcl
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/eco_grt.odb flow/skopelos_ccu/eco_limit_route.tcl flow/common/eco_route.tcl
 	$(call eco_openroad,eco_limit_route,eco_limit_route)
 
 # Fill, netlist and extraction by the flow's final stage, with the base

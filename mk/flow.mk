@@ -75,7 +75,7 @@ STAMP_$(1).cts       := flow/common/cts.tcl flow/common/restitch.tcl flow/common
 STAMP_$(1).grt       := flow/common/grt.tcl flow/common/kit.tcl flow/$(1)/settings.tcl flow/$(1)/func.sdc
 STAMP_$(1).route     := flow/common/route.tcl flow/common/kit.tcl flow/$(1)/settings.tcl
 STAMP_$(1).extract   := flow/common/extract.tcl flow/common/kit.tcl flow/$(1)/settings.tcl
-STAMP_$(1).eco       := flow/common/eco.tcl flow/common/vt_libs.tcl flow/common/kit.tcl flow/$(1)/settings.tcl flow/$(1)/func.sdc
+STAMP_$(1).eco       := flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_route.tcl flow/common/vt_libs.tcl flow/common/kit.tcl flow/$(1)/settings.tcl flow/$(1)/func.sdc
 STAMP_$(1).final     := flow/common/final.tcl flow/common/vt_libs.tcl flow/common/kit.tcl flow/$(1)/settings.tcl
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_stamps,$(level))))

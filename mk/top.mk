@@ -92,8 +92,8 @@ STAMP_$(TOP).grt   := flow/common/grt.tcl flow/common/partition_cells.tcl $(TOP_
                       $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc
 STAMP_$(TOP).route := flow/common/route.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl
 STAMP_$(TOP).extract := flow/common/extract.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl
-STAMP_$(TOP).eco   := flow/common/eco.tcl flow/common/partition_cells.tcl flow/common/vt_libs.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
-                      $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc
+STAMP_$(TOP).eco   := flow/common/eco.tcl flow/common/eco_hold.tcl flow/common/eco_route.tcl flow/common/partition_cells.tcl flow/common/vt_libs.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl \
+                      $(TOP_FLOW)/func.sdc $(TOP_FLOW)/crossings.sdc $(TOP_FLOW)/shift.sdc
 STAMP_$(TOP).final := flow/common/final.tcl flow/common/vt_libs.tcl flow/common/kit.tcl $(TOP_FLOW)/settings.tcl
 
 EXTRA_LEFS_$(TOP) := $(TOP_VIEWS)/ccu_bank.lef $(TOP_VIEWS)/ccu_drain.lef

@@ -451,6 +451,23 @@ most of the west arm's buses on M3 (36.3 ohm/um) in the strip beside
 ``u_drain`` and read -182.8 ps of setup at SS, against +1.0 ps after the
 tree; with it, the same tree read -13.1 ps.
 
+The ECO stage cannot repair a long wire. In run T19's first ECO, a
+net over its slew limit whose loads lay far from its driver took a
+BUFx6f repeater on the line to them, and both halves were routed again.
+The incremental route gave the wire from ``place6772`` to its
+repeater, 125 um apart, 15.7 kohm and 76.6 fF in the extraction, about
+what 400 um of M2 or M3 would have (its layers were not read), and its
+slew at SS went to 1,437 ps, against 340.8 ps for the whole net in run
+T18. Long
+wires must therefore be repeated before global route, where the router
+puts the critical ones on M6 and M7.
+
+A clock net with a pin over the clock-path limit takes a clock
+repeater at the middle of the wire to its far loads, and register clock
+pins over 62 ps at SS go behind a clock buffer of their own. The clock
+wires are resistive enough that TT stays within a tenth of SS, and
+sign-off holds register clock pins to 60 ps at TT.
+
 In run T10, without these limits, a wire of 947 ps ran from ``u_bank3``
 to ``u_drain``, bank responses crossed spans of 150 um with 117 to 155 ps
 of slew, and the response arbiter's grant reached 41 loads over 68 by

@@ -19,6 +19,8 @@
 source flow/common/kit.tcl
 source flow/common/partition_cells.tcl
 source flow/$level/settings.tcl
+set eco_route_library 1
+source flow/common/eco_route.tcl
 
 read_db $build/9_route.odb
 set block [ord::get_db_block]
@@ -46,13 +48,254 @@ set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 report_stage $build/reports/9_eco_before.rpt
 
+# Settings that a level may give. The defaults keep the stage as the
+# partitions were signed off with it.
+foreach {name value} {eco_reroute 1 eco_setup_margin 3.0 eco_hold_margin 0.0 eco_other_modes {}} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+# ----------------------------------------------------------------------
+# Geometry of pins and free sites
+# ----------------------------------------------------------------------
+
+set units [$block getDbUnitsPerMicron]
+
+# Centre of a pin
+proc term_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+               [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_squared {a b} {
+  set dx [expr {double([lindex $a 0] - [lindex $b 0])}]
+  set dy [expr {double([lindex $a 1] - [lindex $b 1])}]
+  return [expr {$dx * $dx + $dy * $dy}]
+}
+
+# Index of the nearest centre
+proc nearest {point centres} {
+  set best 0
+  set best_distance 1e300
+  set index 0
+  foreach centre $centres {
+    set distance [distance_squared $point $centre]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Clusters of points by k-means, seeded with the points farthest from the
+# origin and from each other: the members' indices and the centres
+proc clusters {points count origin} {
+  set anchors [list $origin]
+  set centres {}
+  while {[llength $centres] < $count} {
+    set far_distance -1
+    foreach point $points {
+      set distance [distance_squared $point [lindex $anchors [nearest $point $anchors]]]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far $point
+      }
+    }
+    lappend centres $far
+    lappend anchors $far
+  }
+
+  set groups {}
+  for {set round 0} {$round < 50} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      set group [nearest $point $centres]
+      lset members $group [linsert [lindex $members $group] end $index]
+      incr index
+    }
+    if {$members eq $groups} {
+      break
+    }
+    set groups $members
+    set moved {}
+    foreach group $groups centre $centres {
+      if {![llength $group]} {
+        lappend moved $centre
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach index $group {
+        set x [expr {$x + [lindex $points $index 0]}]
+        set y [expr {$y + [lindex $points $index 1]}]
+      }
+      set size [llength $group]
+      lappend moved [list [expr {round($x / $size)}] [expr {round($y / $size)}]]
+    }
+    set centres $moved
+  }
+  return [list $groups $centres]
+}
+
+# Rows, and the hardened partitions' outlines with a micron of margin,
+# in which no buffer can stand
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set blocked_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked_boxes [list [expr {[$box xMin] - $units}] [expr {[$box yMin] - $units}] \
+                                [expr {[$box xMax] + $units}] [expr {[$box yMax] + $units}]]
+  }
+}
+
+proc inside {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The free point on the line from a driver to a target nearest the
+# fraction wanted of the way
+proc free_point {from to wanted} {
+  set best {}
+  set best_cost 2.0
+  for {set step 1} {$step < 20} {incr step} {
+    set fraction [expr {$step / 20.0}]
+    set point [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+                    [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+    set cost [expr {abs($fraction - $wanted)}]
+    if {$cost < $best_cost && [inside $point $::row_boxes] && ![inside $point $::blocked_boxes]} {
+      set best $point
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Driver and loads of a net
+proc net_pins {net} {
+  set driver NULL
+  set loads  {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      set driver $term
+    }
+  }
+  return [list $driver $loads]
+}
+
+# A buffer ahead of some loads of a net at a location in microns, by
+# name prefix. Returns the buffer.
+proc buffer_loads {loads cell location prefix} {
+  set pins [lmap term $loads {
+    string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+  }]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location $location -buffer_name $prefix -net_name ${prefix}_net]
+  return [$::block findInst [get_full_name $buffer]]
+}
+
+# A repeater for the loads of a net that lie far from its driver: the
+# cluster of loads away from the driver (or every load of a net of one
+# or two) goes behind a buffer at the free point nearest the middle of
+# the line to them. Returns the buffer, or NULL where they lie within
+# repeat_min_span.
+proc repeat_far_loads {net cell prefix} {
+  lassign [net_pins $net] driver loads
+  if {$driver eq "NULL" || ![llength $loads]} {
+    return NULL
+  }
+  set origin [term_centre $driver]
+  set points [lmap term $loads {term_centre $term}]
+  if {[llength $loads] > 2} {
+    lassign [clusters $points 2 $origin] groups centres
+    set far [expr {1 - [nearest $origin $centres]}]
+    set members [lindex $groups $far]
+  } else {
+    set members [lsearch -all $loads *]
+  }
+  set far_loads [lmap member $members {lindex $loads $member}]
+  set far_points [lmap member $members {lindex $points $member}]
+
+  # Centre of those loads
+  set x 0.0
+  set y 0.0
+  foreach point $far_points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set centre [list [expr {round($x / [llength $far_points])}] [expr {round($y / [llength $far_points])}]]
+  set span [manhattan $origin $centre]
+  if {$span < $::repeat_min_span * $::units} {
+    return NULL
+  }
+
+  set point [free_point $origin $centre 0.5]
+  if {![llength $point]} {
+    utl::warn FLW 6 "ECO repeater: no free point on the way from the driver of [$net getName]"
+    return NULL
+  }
+  set location [lmap coordinate $point {expr {double($coordinate) / $::units}}]
+  set inst [buffer_loads $far_loads $cell $location $prefix]
+  utl::report [format "ECO repeater: %s, %d of %d loads %.1f um away behind %s at (%.2f, %.2f)" \
+    [$net getName] [llength $far_loads] [llength $loads] [expr {double($span) / $::units}] \
+    [$inst getName] {*}$location]
+  return $inst
+}
+
+# Pins over a limit, from the violator report
+proc missing_pins {args} {
+  utl::teeStringBegin
+  report_check_types {*}$args -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Clock repeaters go on wires longer than this, in microns
+set repeat_min_span 40.0
+
+# New buffers, and the nets that lose their wires
+set split_buffers [dict create]
+set rerouted      [dict create]
+
 # ----------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------
 
-# Slack kept beyond zero, and the slack of the other kind that a cell's
-# output must have before it is swapped
-set margin      3.0
+# Slack kept beyond zero by the swaps, and the slack of the other kind
+# that a cell's output must have before it is swapped
+set margins     [dict create max $eco_setup_margin min 3.0]
 set hold_guard  15.0
 set setup_guard 40.0
 
@@ -101,7 +344,7 @@ proc swap {inst suffix} {
 proc path_cells {kind} {
   set cells [dict create]
   set ends [find_timing_paths -path_delay $kind -group_path_count 2000 \
-              -endpoint_path_count 3 -slack_max $::margin]
+              -endpoint_path_count 3 -slack_max [dict get $::margins $kind]]
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set name [get_full_name $pin]
@@ -209,18 +452,83 @@ dict for {clock mean} $means {
 }
 utl::report "ECO port clocks: [dict size $clock_swaps] clock buffers to SLVT"
 
-# Pins over a limit, from the violator report
-proc missing_pins {args} {
-  utl::teeStringBegin
-  report_check_types {*}$args -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
-      lappend pins $name
+# ----------------------------------------------------------------------
+# Clock wires over their slew limit
+# ----------------------------------------------------------------------
+
+# A clock net with a pin over the clock-path limit gets a repeater at
+# the middle of the wire to its far loads, and the register clock pins
+# over eco_clock_sink_slew at the slow corner go behind a clock buffer
+# of their own among them. Run T18's top ended with 122 ps at SS on leaf
+# buffers 88 um from their BUFx12, whose wire of 2 kohm no larger driver
+# helps, and with a register 40 um from its level-two buffer at 68.4 ps
+# at SS and 61.2 ps at TT against sign-off's 60 ps. The buffers follow
+# the port clocks' swaps, which load the wires with the SLVT buffers'
+# larger pins, and setup is repaired again after them.
+if {[info exists eco_clock_buffer] && $eco_reroute} {
+  set clock_nets [dict create]
+  foreach pin_name [missing_pins -max_slew] {
+    set term [$block findITerm $pin_name]
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      dict set clock_nets [[$term getNet] getName] [$term getNet]
     }
   }
-  return [lsort -unique $pins]
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $eco_clock_sink_slew} {
+      set term [sta::sta_to_db_pin $pin]
+      dict lappend slow_sinks [[$term getNet] getName] $term
+    }
+  }
+
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  partitions_as_cells
+  global_route -start_incremental
+  partitions_as_blocks
+  source $kit/setRC.tcl
+  set clock_buffers {}
+  dict for {name net} $clock_nets {
+    lappend clock_buffers [repeat_far_loads $net $eco_clock_buffer eco_clock]
+    if {[lindex $clock_buffers end] eq "NULL"} {
+      utl::warn FLW 7 "ECO clock: $name has no far loads to repeat, left as it is"
+    }
+  }
+  dict for {name sinks} $slow_sinks {
+    set x 0.0
+    set y 0.0
+    foreach term $sinks {
+      lassign [term_centre $term] term_x term_y
+      set x [expr {$x + $term_x}]
+      set y [expr {$y + $term_y}]
+    }
+    set location [list [expr {$x / [llength $sinks] / $units}] [expr {$y / [llength $sinks] / $units}]]
+    set inst [buffer_loads $sinks $eco_clock_buffer $location eco_clock]
+    utl::report [format "ECO clock: %s, %d register clock pins behind %s at (%.2f, %.2f)" \
+      $name [llength $sinks] [$inst getName] {*}$location]
+    lappend clock_buffers $inst
+  }
+  foreach inst $clock_buffers {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    $output_net setSigType CLOCK
+    dict set split_buffers [$inst getName] $inst
+    dict set rerouted [$input_net getName] $input_net
+    dict set rerouted [$output_net getName] $output_net
+  }
+  place_alone $split_buffers
+  global_route -end_incremental
+  dict for {name net} $rerouted {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  utl::report "ECO clock: [dict size $split_buffers] buffers on\
+    [llength [lsort -unique [concat [dict keys $clock_nets] [dict keys $slow_sinks]]]] clock nets"
+  if {[dict size $split_buffers]} {
+    swap_rounds max min $hold_guard SL setup SLVT
+  }
 }
 
 # Slew: the driver of every net over its limit to SLVT
@@ -249,10 +557,43 @@ set hold_pins {}
 # The endpoints are taken first, since a pin's slack query updates the
 # timing and frees the path ends
 set missing [lmap end [find_timing_paths -path_delay min -group_path_count 200 \
-                         -endpoint_path_count 1 -slack_max 0] {get_property $end endpoint}]
+                         -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $end endpoint}]
+
+# Hold in the other modes at the fast corner. A session times one
+# mode's constraints, so each other mode is timed in a session of its
+# own on the routed database. In run T18 the core reset missed its
+# synchronizer by 2.1 ps of hold at FF in shift mode, where the tester
+# drives it on the mean clock of the port registers, while functional
+# mode times it to no register.
+foreach mode $eco_other_modes {
+  set listing $build/reports/9_eco_hold_$mode.txt
+  file delete $listing
+  exec env MODE=$mode MARGIN=$eco_hold_margin LISTING=$listing \
+    openroad -exit -no_init -threads $::env(THREADS) flow/common/eco_hold.tcl \
+    > $build/logs/eco_hold_$mode.log 2>@1
+  set stream [open $listing]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name hold setup
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::warn FLW 8 "ECO: $name misses hold in $mode mode and is no pin here, left as it is"
+    } elseif {$setup <= $setup_guard} {
+      utl::warn FLW 9 "ECO: $name misses hold in $mode mode with $setup ps of setup, left as it is"
+    } elseif {[lsearch $missing $pin] < 0} {
+      utl::report "ECO: $name misses hold in $mode mode by $hold ps"
+      lappend missing $pin
+    }
+  }
+  close $stream
+}
+
+# A pin that no functional path reaches has no setup slack, and room
 foreach pin $missing {
   set setup [get_property $pin slack_max]
-  if {[string is double -strict $setup] && $setup > $setup_guard} {
+  if {![string is double -strict $setup] || $setup > 1e6} {
+    set setup 1e30
+  }
+  if {$setup > $setup_guard} {
     lappend hold_pins $pin
   } else {
     utl::warn FLW 4 "ECO: [get_full_name $pin] misses hold with [format %.1f $setup] ps of setup, left as it is"
@@ -268,106 +609,11 @@ set split_buffer  BUFx4_ASAP7_75t_L
 set split_loads   20
 set split_parts   3
 
-set units [$block getDbUnitsPerMicron]
-
-# Centre of a pin
-proc term_centre {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-               [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance_squared {a b} {
-  set dx [expr {double([lindex $a 0] - [lindex $b 0])}]
-  set dy [expr {double([lindex $a 1] - [lindex $b 1])}]
-  return [expr {$dx * $dx + $dy * $dy}]
-}
-
-# Index of the nearest centre
-proc nearest {point centres} {
-  set best 0
-  set best_distance 1e300
-  set index 0
-  foreach centre $centres {
-    set distance [distance_squared $point $centre]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
-}
-
-# Clusters of points by k-means, seeded with the points farthest from the
-# origin and from each other: the members' indices and the centres
-proc clusters {points count origin} {
-  set anchors [list $origin]
-  set centres {}
-  while {[llength $centres] < $count} {
-    set far_distance -1
-    foreach point $points {
-      set distance [distance_squared $point [lindex $anchors [nearest $point $anchors]]]
-      if {$distance > $far_distance} {
-        set far_distance $distance
-        set far $point
-      }
-    }
-    lappend centres $far
-    lappend anchors $far
-  }
-
-  set groups {}
-  for {set round 0} {$round < 50} {incr round} {
-    set members [lrepeat $count {}]
-    set index 0
-    foreach point $points {
-      set group [nearest $point $centres]
-      lset members $group [linsert [lindex $members $group] end $index]
-      incr index
-    }
-    if {$members eq $groups} {
-      break
-    }
-    set groups $members
-    set moved {}
-    foreach group $groups centre $centres {
-      if {![llength $group]} {
-        lappend moved $centre
-        continue
-      }
-      set x 0.0
-      set y 0.0
-      foreach index $group {
-        set x [expr {$x + [lindex $points $index 0]}]
-        set y [expr {$y + [lindex $points $index 1]}]
-      }
-      set size [llength $group]
-      lappend moved [list [expr {round($x / $size)}] [expr {round($y / $size)}]]
-    }
-    set centres $moved
-  }
-  return [list $groups $centres]
-}
-
 # The cluster of loads nearest the driver stays on the net, and each
 # other cluster moves behind a buffer at its centre. Returns the nets
 # whose pins changed.
 proc split_net {net} {
-  set driver NULL
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[$term isInputSignal]} {
-      lappend loads $term
-    }
-  }
-  foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "INPUT"} {
-      set driver $term
-    }
-  }
+  lassign [net_pins $net] driver loads
   set parts [expr {($::split_loads + [llength $loads] - 1) / $::split_loads}]
   set count [expr {min($::split_parts, max(2, $parts))}]
   if {$driver eq "NULL" || [llength $loads] < $count} {
@@ -417,19 +663,13 @@ foreach pin_name [missing_pins -max_slew -max_capacitance] {
   }
 }
 
-set split_buffers [dict create]
-set rerouted      [dict create]
-# A level's settings may keep its wires as routed (eco_reroute 0)
-if {![info exists eco_reroute]} {
-  set eco_reroute 1
-}
 if {[dict size $split_nets] && !$eco_reroute} {
   utl::warn FLW 3 "ECO: [dict size $split_nets] nets over a slew or capacitance limit left as routed"
 }
 if {[llength $hold_pins] && !$eco_reroute} {
   utl::warn FLW 5 "ECO: [llength $hold_pins] endpoints that miss hold left as routed"
 }
-if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
+if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted]) && $eco_reroute} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   partitions_as_cells
   global_route -start_incremental
@@ -455,21 +695,7 @@ if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
     utl::report "ECO hold: [$inst getName] ahead of [get_full_name $pin]"
   }
 
-  # Placement of the new buffers alone: every other cell is locked, so
-  # that no wire of an untouched net loses its pin
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"
-        && ![dict exists $split_buffers [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  place_alone $split_buffers
 
   # Wires of the changed nets
   dict for {name net} $rerouted {
@@ -480,18 +706,7 @@ if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
   }
   global_route -end_incremental
 
-  # With the clock tree's non-default rules (double spacing) in place the
-  # router routes every such net again from the database: all 76 in the
-  # bank, with 112 spacing markers against the rails in its first pass.
-  # The rules are lifted for the route and put back after it, and the
-  # clock wires keep their shapes.
-  set rules [dict create]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set rules [$net getName] [list $net [$net getNonDefaultRule]]
-      $net setNonDefaultRule NULL
-    }
-  }
+  set rules [lift_clock_rules]
 
   # The router can stop on a pin with no access point (DRT-1231) on a net
   # that was not touched. A scan flop's SE pin has a long M2 shape, which
@@ -541,9 +756,11 @@ if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
     }
   }
 
-  set file [open $build/reports/9_eco_drc.rpt]
-  set markers [regexp -all {violation type:} [read $file]]
-  close $file
+  set markers [marker_count $build/reports/9_eco_drc.rpt]
+  if {$markers > $stale} {
+    set markers [clear_markers $build/reports/9_eco_drc.rpt $top_layer]
+    set stale 0
+  }
   utl::report "ECO: [dict size $split_buffers] buffers on [dict size $split_nets] nets,\
     [dict size $rerouted] nets routed again, $markers router markers, $stale of them\
     from a stopped pass"
@@ -551,11 +768,7 @@ if {([dict size $split_nets] || [llength $hold_pins]) && $eco_reroute} {
     utl::warn FLW 2 "the ECO route leaves [expr {$markers - $stale}] DRC markers"
   }
 
-  # Clock rules back
-  dict for {name entry} $rules {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-  }
+  restore_clock_rules $rules
 
   # Estimated parasitics on the new wires, extracted ones elsewhere
   source $kit/setRC.tcl

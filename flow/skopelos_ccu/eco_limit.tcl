@@ -5,6 +5,8 @@
 source flow/common/kit.tcl
 source flow/common/partition_cells.tcl
 source flow/$level/settings.tcl
+set eco_route_library 1
+source flow/common/eco_route.tcl
 
 set out $::env(ECO_OUT)
 file mkdir $out/reports
@@ -317,18 +319,11 @@ foreach inst $added {
 }
 
 # Only the new cells may move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+set movable [dict create]
+foreach inst $added {
+  dict set movable [$inst getName] $inst
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_alone $movable
 
 set outside 0
 foreach inst $added {

@@ -4,22 +4,15 @@
 
 source flow/common/kit.tcl
 source flow/$level/settings.tcl
+set eco_route_library 1
+source flow/common/eco_route.tcl
 
 set out $::env(ECO_OUT)
 read_db $out/eco_grt.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# The clock tree's non-default rules are lifted for the route and put
-# back after it, as in the routed ECO stage, so that the router does not
-# take every such net again
-set rules [dict create]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set rules [$net getName] [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
+set rules [lift_clock_rules]
 
 # ----------------------------------------------------------------------
 # Route
@@ -68,10 +61,7 @@ for {set try 1} {$try <= 3} {incr try} {
   }
 }
 
-dict for {name entry} $rules {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
+restore_clock_rules $rules
 
 # ----------------------------------------------------------------------
 # Checks

@@ -76,6 +76,25 @@ set grt_repair    0
 # pin and reopened with 2,474 markers, so that run kept its wires.
 set eco_reroute   1
 
+# Clock nets with a pin over the SDC's clock-path limit, or a register
+# clock pin over eco_clock_sink_slew at SS, take a clock repeater. The
+# wires are resistive enough that TT is within a tenth of SS (61.2 and
+# 68.4 ps in run T18), and sign-off holds register clock pins to 60 ps
+# at TT.
+set eco_clock_buffer    BUFx12_ASAP7_75t_L
+set eco_clock_sink_slew 62.0
+
+# Setup is repaired to 15 ps through the partitions' views. In run
+# T18 the worst path, from u_bank0's response to u_port2, kept 5.2 ps
+# through them and read -11.8 ps in flat timing.
+set eco_setup_margin 15.0
+
+# Hold is repaired to a margin of 3 ps, in shift mode as well. Run T18
+# ended at -0.01 ps in functional mode and -2.1 ps in shift mode at FF,
+# both on paths that the ECO's repairs had left within a picosecond.
+set eco_hold_margin 3.0
+set eco_other_modes {shift}
+
 # The wide M6 and M7 carry the arms' long wires and keep a tenth for
 # detours. With a quarter, the first global route of the clock-tree
 # database ran past 15 rounds of overflow repair (run T7).
