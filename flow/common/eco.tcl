@@ -456,7 +456,7 @@ utl::report "ECO port clocks: [dict size $clock_swaps] clock buffers to SLVT"
 # Clock wires over their slew limit
 # ----------------------------------------------------------------------
 
-# A clock net with a pin over the clock-path limit gets a repeater at
+# A clock net with a pin over eco_clock_path_slew gets a repeater at
 # the middle of the wire to its far loads, and the register clock pins
 # over eco_clock_sink_slew at the slow corner go behind a clock buffer
 # of their own among them. Run T18's top ended with 122 ps at SS on leaf
@@ -466,11 +466,27 @@ utl::report "ECO port clocks: [dict size $clock_swaps] clock buffers to SLVT"
 # the port clocks' swaps, which load the wires with the SLVT buffers'
 # larger pins, and setup is repaired again after them.
 if {[info exists eco_clock_buffer] && $eco_reroute} {
+  # OpenSTA's slew check applies the kit's limit to clock pins, not the
+  # clock-path limit (run T19: 125.6 ps at a leaf buffer's input, not
+  # reported), so the clock nets' input pins are read one by one
   set clock_nets [dict create]
-  foreach pin_name [missing_pins -max_slew] {
-    set term [$block findITerm $pin_name]
-    if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      dict set clock_nets [[$term getNet] getName] [$term getNet]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {![llength $pin]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $eco_clock_path_slew} {
+        dict set clock_nets [$net getName] $net
+        break
+      }
     }
   }
   set slow_sinks [dict create]

@@ -76,12 +76,14 @@ set grt_repair    0
 # pin and reopened with 2,474 markers, so that run kept its wires.
 set eco_reroute   1
 
-# Clock nets with a pin over the SDC's clock-path limit, or a register
-# clock pin over eco_clock_sink_slew at SS, take a clock repeater. The
+# Clock nets with a pin over eco_clock_path_slew at SS (the SDC's
+# clock-path limit of 80 ps, less 2 ps) take a clock repeater, and
+# register clock pins over eco_clock_sink_slew a clock buffer. The
 # wires are resistive enough that TT is within a tenth of SS (61.2 and
 # 68.4 ps in run T18), and sign-off holds register clock pins to 60 ps
 # at TT.
 set eco_clock_buffer    BUFx12_ASAP7_75t_L
+set eco_clock_path_slew 78.0
 set eco_clock_sink_slew 62.0
 
 # Setup is repaired to 15 ps through the partitions' views. In run
