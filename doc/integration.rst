@@ -19,12 +19,11 @@ the cluster grid on the block's M7 straps.
 
 The figures of the outline, the partitions, the pins, the supply straps
 and the feed points are read from the top's floorplan databases of run
-T12, and they hold for every run that keeps that floorplan. The clock
-latency, the IR drop and the other figures that only a routed top gives
-are those of run T10, on its earlier and smaller outline, and will be
-replaced by the figures of the routed run on the floorplan of run T12.
-The port budgets, pin order, supply pattern and hand-off files follow
-from the committed constraints and flow.
+T12, whose floorplan every later run keeps, the routed runs T18 and T19
+among them. The clock latency, the IR drop and the other figures that
+only a routed top gives are those of run T19's sign-off. The port
+budgets, pin order, supply pattern and hand-off files follow from the
+committed constraints and flow.
 
 Two revisions exist. The base revision is the one described in the
 specification. The ECO revision adds the write-limit register
@@ -71,9 +70,9 @@ over the two rectangles of the L, (0, 0) to (133.974, 461.430) and
 (133.974, 0) to (347.652, 123.120) for the outline of run T12. The notch
 and every layer above M7 are open. The cluster floorplan must therefore
 allow the matrix engine's box to overlap the bounding box of
-``skopelos_ccu`` in the notch. The rectangles are derived from the
-outline, because no abstract has yet been written from a routed top on
-it.
+``skopelos_ccu`` in the notch. The hand-off abstract of run T19, written
+from the routed top, carries exactly these two rectangles on each of
+its 17 obstructed layers.
 
 The obstructions also cover the pins, as in the partitions' abstracts.
 Inside the block, the top leaves a band of 0.6 um open on the pin layer
@@ -187,12 +186,12 @@ the block's grid. Run T12 has 480 feed points on VDD and 462 on VSS,
 six of the latter on the narrow VSS shape of section 4.1.
 
 The static IR limit of 3% is shared between the levels, with 2.0% for
-the top and 1.0% for each partition (specification, section 10.5). Run
-T10 reached 1.364% in the top and 2.05% in the top and the drain engine
-together, with 438 feed points on VDD and 430 on VSS. These results are
-those of the earlier outline and will be replaced by the routed run's
-figures. A cluster grid with fewer or other landing points must be
-analysed again with its own points.
+the top and 1.0% for each partition (specification, section 10.5).
+Run T19's sign-off reached 1.39% on VDD and 1.26% on VSS in the top,
+and 1.76% and 1.98% in the top with ``ccu_bank`` and with
+``ccu_drain``, with 480 feed points on VDD and 462 on VSS. A cluster
+grid with fewer or other landing points must be analysed again with its
+own points.
 
 5 Clocks
 ========
@@ -212,25 +211,24 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The cluster's clock
 must therefore reach the flops on the other side of each port at that
 time, which means balancing its own tree against the block's insertion
-delay. The mean arrivals of run T10's sign-off are listed below. They
-were measured on the earlier outline and will be replaced by the routed
-run's figures.
+delay. The mean arrivals of run T19's sign-off are listed below, with
+the largest distance of a port register's clock from the mean.
 
-.. table:: Clock arrival at the port registers, run T10
+.. table:: Clock arrival at the port registers, run T19
 
    ============  ========  ========  ========  ==========================
-   Clock         SS        TT        FF        Spread about the mean, SS
+   Clock         SS        TT        FF        Largest from the mean, SS
    ============  ========  ========  ========  ==========================
-   ``clk_core``  622.9 ps  458.8 ps  362.3 ps  24.8 ps
-   ``clk_noc``   255.9 ps  189.2 ps  151.1 ps  8.0 ps
+   ``clk_core``  618.6 ps  454.3 ps  357.7 ps  51.7 ps
+   ``clk_noc``   270.0 ps  199.0 ps  158.5 ps  28.4 ps
    ============  ========  ========  ========  ==========================
 
-The Liberty views give each clock pin a minimum and a maximum clock
-tree path. For ``clk_noc`` they span the block's registers, 218.6 to
-261.3 ps (rising, SS) in run T10. For ``clk_core`` they stop at 284.0
-to 434.4 ps and do not reach the port registers. A cluster flow that
-balances to the clock tree paths of its macros must therefore be given
-the arrivals of the table above for ``clk_core``.
+The hand-off Liberty models of run T19 give each clock pin two minimum
+and two maximum clock tree paths at SS: 311.7 and 473.1 ps, and 646.2
+and 742.6 ps, for ``clk_core``, and 212.2 and 230.7 ps, and 280.2 and
+301.9 ps, for ``clk_noc``. A cluster flow that balances to the clock
+tree paths of its macros should use the arrivals of the table above for
+the ports, because the port budgets count from them.
 
 6 Port budgets
 ==============
