@@ -577,14 +577,24 @@ set missing [lmap end [find_timing_paths -path_delay min -group_path_count 200 \
 
 # Hold in the other modes at the fast corner. A session times one
 # mode's constraints, so each other mode is timed in a session of its
-# own on the routed database. In run T18 the core reset missed its
+# own, on the database as the swaps and clock buffers left it, with the
+# changed nets estimated. In run T18 the core reset missed its
 # synchronizer by 2.1 ps of hold at FF in shift mode, where the tester
 # drives it on the mean clock of the port registers, while functional
-# mode times it to no register.
+# mode times it to no register. Run T19 listed that mode on the routed
+# database, before a clock buffer went in ahead of the synchronizer, and
+# missed by 27.3 ps.
+if {[llength $eco_other_modes]} {
+  write_db $build/9_eco_modes.odb
+  set stream [open $build/reports/9_eco_estimated.txt w]
+  puts $stream [join [dict keys $rerouted] \n]
+  close $stream
+}
 foreach mode $eco_other_modes {
   set listing $build/reports/9_eco_hold_$mode.txt
   file delete $listing
-  exec env MODE=$mode MARGIN=$eco_hold_margin LISTING=$listing \
+  exec env MODE=$mode MARGIN=$eco_hold_margin LISTING=$listing DATABASE=$build/9_eco_modes.odb \
+    ESTIMATED=$build/reports/9_eco_estimated.txt \
     openroad -exit -no_init -threads $::env(THREADS) flow/common/eco_hold.tcl \
     > $build/logs/eco_hold_$mode.log 2>@1
   set stream [open $listing]
@@ -602,6 +612,7 @@ foreach mode $eco_other_modes {
   }
   close $stream
 }
+file delete $build/9_eco_modes.odb
 
 # A pin that no functional path reaches has no setup slack, and room
 foreach pin $missing {
