@@ -155,9 +155,12 @@ synchronizer's first stage was the one register clock pin of
 BUFx12 ahead of it, which adds 35.1 ps to its clock at FF. The shift-mode
 hold listing had been made on the routed database before that step,
 where the same path kept +5.6 ps, and functional mode does not time
-the reset into its synchronizer. The listing must be taken after the
-clock buffers go in, or a register whose inputs are timed in another
-mode must be kept off them.
+the reset into its synchronizer. Commit 82266ba takes the listing
+after the clock buffers, on the ECO's database with the changed nets
+estimated. Tried alone on this run's ECO database, the listing names
+that endpoint at -13.9 ps with 9,260 ps of setup in shift mode, so the
+stage would put a hold buffer ahead of it; no ECO has been run with it
+yet.
 
 5 The project's own checks
 --------------------------

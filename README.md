@@ -15,26 +15,32 @@ the cache bank `ccu_bank` (hardened once, placed four times), the drain
 engine `ccu_drain`, and the top `skopelos_ccu` on an L-shaped outline
 around the matrix engine's notch.
 
-![Top level after routing, run T18 (power nets hidden, not signed off)](runs/img/skopelos_ccu_route.png)
+![Top level after routing, run T19 (power nets hidden, not signed off)](runs/img/skopelos_ccu_route.png)
 
 **The design is not signed off, and release 1.0 is not declared.**
 Both partitions give SIGNOFF PASS on outlines sized for their
 utilization targets: `ccu_bank` in run R9 and `ccu_drain` in run R7,
-and again as the ECO revision hands them off. Run T18 took the top on
-the new outlines to GDS and sign-off for the first time (record
-`top_T18`): its detailed route ended clean after the gcells at
-`u_drain`'s west edge were closed to global route, and the ECO stage
-brought setup from -106.8 ps to -1.8 ps at SS. Sign-off, in a run split into DRC and LVS and the rest, passes every
-check of the top but three, DRC and LVS included:
-377 pins over the slew limit, each a single-load long wire that the ECO
-stage cannot split, one clock pin 1.2 ps over its 60 ps limit at TT, and 1.8 ps of setup and 2.1 ps of hold on three
-endpoints. The own checks fail on 23 clock pins over the 80 ps clock
-slew limit and on flat timing (-11.8 ps at SS); the partitions'
-registers stand 35.2 ps apart at global route against the
-specification's 12.5 ps.
-The functional ECO revision exists as a patch with its bench runs (11 of
-11 pass) and as a scripted layout stage, tried to global route on run
-T10's database (trial E1); it has no routed database on run T18 yet.
+and again as the ECO revision hands them off. The top was routed clean
+in run T18 and its ECO stage was run again on that route in run T19
+(record `top_T19`). One whole `signoff run` of run T19 gives SIGNOFF
+FAIL with 26 checks passed, DRC and LVS included, setup met at SS and
+every register clock pin within 60 ps at TT. Two checks stay open: 377
+pins over the slew limit, each a single-load long wire that needs a
+repeater before global route, and hold at three endpoints, two of them
+27.3 ps short at the core reset synchronizer in shift mode, where the
+ECO put a clock buffer after it had listed that mode's hold. The own
+checks pass on SLVT share, utilization, channels, IR split, scan shift
+and the four-state netlist, and fail on 9 clock pins over 80 ps at SS
+and on flat timing (the same hold misses and slew pins). The
+partitions' registers stood 35.2 ps apart at run T18's global route
+against the specification's 12.5 ps.
+The functional ECO revision was laid out on run T19's final top (run
+E2, record `eco_E2`): 52 cells added, none moved, nine tie cells
+removed, the nine new flops on an existing clock leaf and scan chain,
+and the 73 changed nets routed clean. Its sign-off passes the frozen
+tables and shows the base revision's misses, with four more slew pins
+at SS; its DRC and LVS were still running when this state was
+recorded.
 Each open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
@@ -51,30 +57,29 @@ databases of runs R9 (the flow of commit 87fd995, built by `make` at
 eight threads) and R7 (the flow of commit 10a5b67, built by `make`; the
 later changes to the common pin and clock-tree stages leave its stages
 as they were, record `partitions_R8_R9`). The top's
-figures are those of run T18 (flow of commit 52d4848 to the ECO stage, final stage of commit 61b2e52; record `top_T18`), by `signoff run` in two parts (DRC and LVS, and the rest), unless T10, T11 or T13 is named. The ECO revision has no final database, so its column holds the
-trial's figures only.
+figures are those of run T19 (run T18's route, flow of commit 52d4848 to detailed route; ECO stage of commit eff1781; record `top_T19`), by one whole `signoff run --record`, unless T10, T11 or T13 is named. The ECO revision's figures are those of run E2 on run T19 (record `eco_E2`), by `signoff run signoff/eco/skopelos_ccu.toml` in two parts (DRC and LVS, and the rest).
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top -1.8 ps (1 endpoint), missed; flat timing -11.8 ps (2 endpoints) | R9, R7, T18 | top -48.5 ps at global route of E1 (T10's database), no change on any failing path |
-| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +22.7 ps in flat timing at SS | T18 | not run |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top func -0.01 ps and shift -2.1 ps at FF (3 endpoints), missed | R9, R7, T18 | new paths +16.9 ps at FF (E1) |
-| SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 4.23% | R9, R7, T18 | not run |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top +15.5 ps; flat timing +5.4 ps | R9, R7, T19 | top met at SS in sign-off, +16.6 ps on the flow's extraction (E2) |
+| `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +30.8 ps in flat timing at SS | T19 | met at SS in sign-off (E2) |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top func -3.3 ps at FF and shift -27.3 ps at SS (3 endpoints), missed | R9, R7, T19 | top func -3.4 ps at FF and shift -29.0 ps at SS, the base revision's endpoints; the new register's paths +16.5 ps at FF (E2) |
+| SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 4.20% | R9, R7, T19 | top 4.19% (E2) |
 | Utilization | bank 52%, drain engine 55% | 52.2% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R9, R7 | partitions unchanged |
 | Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R9, R7, T11 | unchanged |
-| Channels between partitions | at most 12 um | 11.89 um largest | T18 | unchanged |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | every level routed within them with no router violation; sign-off's routing check passes at the top | R9, R7, T18 | not routed |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.39% (VDD) and 1.26% (VSS) | R9, R7, T18 | not run |
-| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | 23 pins over at SS, worst 122.0 ps at leaf buffers' inputs of the top's register tree, missed | T18 | not run |
-| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top `clk_core` -44.6 to +24.1 ps (own clock check, func SS) | R9, R7, T18 | frozen tree |
+| Channels between partitions | at most 12 um | 11.89 um largest | T19 | unchanged |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | every level routed within them with no router violation; sign-off's routing check passes at the top | R9, R7, T19 | the 73 changed nets routed within them with no router violation (E2) |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.582%, top 1.39% (VDD) and 1.26% (VSS) | R9, R7, T19 | not run |
+| Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | 9 pins over at SS, worst 84.9 ps at leaf buffers' inputs of three fill-clock trees, missed; within it at TT and FF; register clock pins at most 37.9 ps at TT (sign-off's 60 ps) | T19 | not run |
+| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top `clk_core` 51.7 ps and `clk_noc` 28.4 ps (sign-off, func SS) | R9, R7, T19 | frozen tree |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R9 sign-off bench | 6 cycles (`make eco-sim`) |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R9 sign-off bench | 1001 (`make eco-sim`) |
 | Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, all proved (run V3) | V2, V3 | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
-| ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E1) |
-| Flat timing across the hierarchy | met | fails on T18: -11.8 ps setup at SS, -0.0 ps hold at FF, 421 pins over their slew limit; T10 read -281.3 ps (record `flat_T10`) | T18 | not run |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS; `skopelos_ccu` no whole run: electrical and slack open, clocks failed (one pin), every other check passes, DRC and LVS included | R9, R7, T18 | frozen check passes at every level on the trial (E1) |
+| ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E2) |
+| Flat timing across the hierarchy | met | fails on T19: setup met (+5.4 ps at SS), hold -3.6 ps at FF (func) and -51.0 ps at SS (shift), 420 pins over their slew limit; T18 read -11.8 ps of setup | T19 | not run |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS; `skopelos_ccu` SIGNOFF FAIL: electrical and slack open, 26 checks pass, DRC and LVS included | R9, R7, T19 | `skopelos_ccu-eco`: frozen tables pass, electrical and slack open as in the base revision (E2, in two parts); the partitions SIGNOFF PASS as handed off |
 
 ## Layout
 
@@ -144,27 +149,27 @@ does not measure; none of them replaces or repeats a check of
 What stands between the design and sign-off is listed with its reason
 in `signoff/pending`; the main items:
 
-- The top's slew misses (run T18, 377 pins at SS, worst 574.4 ps) are
-  single-load long wires from the top's pin buffers and repeaters to the
-  partitions' pins. The ECO stage splits a net's loads into clusters and
-  so leaves a net with one load as routed; such wires need repeaters at
-  mid-span, placed and routed before detailed route.
-- Setup at SS misses by 1.8 ps on one endpoint and hold at FF by 2.1 ps
-  on the reset synchronizer's input in shift mode (run T18). Detailed
-  route cost 93 ps of setup against global route, mostly between the
-  top's own registers, whose arrivals spread wider on the routed tree.
-- The clock-path slew limit of 80 ps is missed at 23 pins at SS, the
-  inputs of leaf buffers of the top's register tree (worst 122.0 ps).
-  The partitions' registers are 35.2 ps apart on run T18's global-route
-  wires against the 12.5 ps that the specification derives; the trunk
-  is balanced after the tree only, and a balance by SLVT twins on the
-  routed wires (trial, record `top_T18`) cost 18.8 ps of hold. Repair at
-  global route stays off for the top. The core reset path into the
-  partitions is met by clocking its register 100 ps early.
-- The four-state netlist run on run T18 had not ended when this state
-  was recorded, so it is unchecked; the top's scan shift passes all 16
-  chains. Run T10's other misses (view and equivalence items) are
-  closed.
+- The top's slew misses (run T19, 377 pins at SS, worst 574.4 ps) are
+  single-load long wires from the banks' outputs, the top's pin buffers
+  and repeaters to the partitions' pins. An ECO repeater routed again
+  made them worse (1,437 ps, run T19's first ECO), so they need
+  repeaters placed before global route, where the router puts critical
+  nets on M6 and M7.
+- Hold misses at three endpoints (run T19): 27.3 ps at SS and 24.2 ps
+  at FF in shift mode at the core reset synchronizer, whose clock pin
+  the ECO put behind a new clock buffer after it had listed that mode's
+  hold on the routed database, and 3.3 ps at FF on a scan path in
+  `u_port2`, which the final extraction of the new clock nets moved by
+  5.9 ps against the ECO's estimate.
+- Nine clock pins are over the 80 ps clock-path limit at SS (worst
+  84.9 ps) on three fill-clock trees of `u_noc_rx`, whose far loads lie
+  within 40 um of the driver, where the ECO puts no repeater. The
+  partitions' registers stood 35.2 ps apart at run T18's global route
+  against the 12.5 ps that the specification derives, and a balance by
+  SLVT twins on the routed wires (trial, record `top_T18`) cost 18.8 ps
+  of hold. Repair at global route stays off for the top. The core
+  reset path into the partitions is met by clocking its register 100 ps
+  early.
 - The partitions' margins are thin: `ccu_drain`'s port registers are
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
@@ -172,10 +177,14 @@ in `signoff/pending`; the main items:
   its hold is +1.8 ps and setup +5.1 ps; `ccu_bank`'s hold is +3.4 ps.
   Flat timing inside the top, which reads 4 to 6 ps worse hold inside a
   block, has not been run on them.
-- The ECO revision has no routed database: its layout stage needs a
-  base final top, which run T18 gave only at the end of this work (trial
-  E1 to global route on run T10's database). Its partitions give SIGNOFF
-  PASS as handed off (unchanged against the base revision).
+- The ECO revision (run E2) was laid out on run T19, whose misses it
+  keeps, since the base revision is not signed off. Its DRC, LVS and
+  scan shift results are in record `eco_E2` as far as they ended before
+  this state was recorded. Its hand-off files and the base revision's
+  were written by running the hand-off recipes by hand on the final
+  databases, because `make handoff-base` began to rebuild the top from
+  its floorplan, whose inputs' dates the hand-updated stamps had left
+  out of order (stopped after four short stages).
 - A core reset can move the transmit FIFO's write pointer by several
   bits at once. If the synchronized `core_up` resolves a cycle after the
   pointer bits, one cycle may show a mixed pointer; this was found by
