@@ -303,8 +303,9 @@ the fields below. The base revision drops it and returns its credit.
 The meaning of the limit, the timing from the packet to the first issue
 decision that uses it, and its order against other packets and resets
 are given in the interface document, section 5.3. The ECO revision has
-the base revision's pins, supply and port budgets, and its clock latency
-is measured again on its own final layout.
+the base revision's pins, supply and port budgets. Its clock latency,
+measured again on its own final layout (run E2), equals the base
+revision's of section 5.2 to 0.1 ps.
 
 9 Hand-off files
 ================

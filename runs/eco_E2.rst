@@ -82,21 +82,40 @@ the nine new flops excepted.
            note: clock_tree: frozen.except allows 9 changes
            note: placement: frozen.except allows 9 changes
 
-The checks that had ended when this record was written:
+The part without DRC and LVS gave SIGNOFF PARTIAL: 26 checks passed,
+``slack`` and ``electrical`` open.
 
 .. table:: Sign-off of the ECO revision's top, run E2
 
    ============  ======  =================================================
    Check         Result  Figure or reason
    ============  ======  =================================================
-   frozen        pass    7 of 7 items
+   frozen        pass    0 changes to the clock tree, placement, pins,
+                         pin order, outline and ports outside the
+                         exceptions, and no exception unused
+   goals         pass    52 cells added or moved (at most 150)
    electrical    open    381 slew pins at SS (run T19: 377), worst 574.6 ps
-   slack         open    func hold -3.4 ps at FF, shift hold -29.0 ps at SS
-                         and -24.1 ps at FF, the endpoints of run T19
-   bench         pass    15 of 15 runs, the limit runs included
-   equiv, rtl    pass
-   power, macros pass
+   slack         open    setup met (+16.6 ps at SS); func hold -3.4 ps at
+                         FF, shift hold -29.0 ps at SS and -24.1 ps at FF,
+                         the endpoints of run T19
+   mutants       pass    100% (the base revision's survivor, mutant 21, is
+                         caught by the limit runs)
+   clocks        pass    register clock pins at most 37.9 ps at TT;
+                         ``clk_core`` port registers 51.6 ps from their
+                         mean at SS
+   bench, rtl,   pass    15 bench runs, the limit runs included
+   equiv,
+   gatesim
+   ir            pass    1.39% VDD, 1.26% VSS
+   routing       pass    0 violations, 0 opens
+   every other   pass
    ============  ======  =================================================
+
+Sign-off counts 121 nets routed again where the stage's report counts
+73; the figure was not traced further.
+
+The DRC and LVS part: LVS passed (7 of 7 items, 1,203 s); DRC was
+still running when this record was written.
 
 4 Hand-off
 ----------
