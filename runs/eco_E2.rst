@@ -117,6 +117,16 @@ Sign-off counts 121 nets routed again where the stage's report counts
 The DRC and LVS part: LVS passed (7 of 7 items, 1,203 s); DRC was
 still running when this record was written.
 
+The scan shift simulation of the ECO top and its partitions
+(``make scan-shift-skopelos_ccu`` with the ECO's build folder, as
+``make eco-scan-shift`` runs it) passed all 16 chains in 2,660 s,
+among them chain 12 with the nine new flops, 2,516 long (run T19:
+2,507). The own clock check of the ECO top reads as run T19's: 9 clock
+pins over 80 ps at SS, worst 84.9 ps, and none at TT or FF. Its SLVT
+share is 4.19%, the utilization and channel checks pass, and the
+four-state netlist run passes (81 s). Flat timing was not run on the
+ECO revision.
+
 4 Hand-off
 ----------
 

@@ -39,8 +39,9 @@ E2, record `eco_E2`): 52 cells added, none moved, nine tie cells
 removed, the nine new flops on an existing clock leaf and scan chain,
 and the 73 changed nets routed clean. Its sign-off passes the frozen
 tables and shows the base revision's misses, with four more slew pins
-at SS; its DRC and LVS were still running when this state was
-recorded.
+at SS, and its scan shift (16 chains, the nine new flops in chain 12)
+and four-state netlist runs pass; its LVS passes and its DRC was still
+running when this state was recorded.
 Each open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
@@ -178,9 +179,8 @@ in `signoff/pending`; the main items:
   Flat timing inside the top, which reads 4 to 6 ps worse hold inside a
   block, has not been run on them.
 - The ECO revision (run E2) was laid out on run T19, whose misses it
-  keeps, since the base revision is not signed off. Its DRC, LVS and
-  scan shift results are in record `eco_E2` as far as they ended before
-  this state was recorded. Its hand-off files and the base revision's
+  keeps, since the base revision is not signed off. Its DRC had not
+  ended when this state was recorded (record `eco_E2`). Its hand-off files and the base revision's
   were written by running the hand-off recipes by hand on the final
   databases, because `make handoff-base` began to rebuild the top from
   its floorplan, whose inputs' dates the hand-updated stamps had left
@@ -190,5 +190,10 @@ in `signoff/pending`; the main items:
   pointer bits, one cycle may show a mixed pointer; this was found by
   reading the RTL, is unchanged by the synchronizer change and is not
   proved either way.
+- No clean `make signoff` has been run. Run T19's ECO and final stages
+  were run by hand with make's command lines on run T18's routed
+  database, whose earlier stages were not run again; their content
+  stamps were updated by hand because the commits changed only the
+  ECO's scripts and settings that no earlier stage reads.
 - The block totals about 173,000 synthesized cells against the 117,000
   planned; the first synthesis record in `runs/` gives the reasons.
