@@ -26,9 +26,10 @@ in run T18 and its ECO stage was run again on that route in run T19
 FAIL with 26 checks passed, DRC and LVS included, setup met at SS and
 every register clock pin within 60 ps at TT. Two checks stay open: 377
 pins over the slew limit, each a single-load long wire that needs a
-repeater before global route, and hold at three endpoints, two of them
-27.3 ps short at the core reset synchronizer in shift mode, where the
-ECO put a clock buffer after it had listed that mode's hold. The own
+repeater before global route, and hold: 27.3 ps short at the core
+reset synchronizer in shift mode, where the ECO put a clock buffer
+after it had listed that mode's hold, and 3.3 ps on a scan path in
+`u_port2`. The own
 checks pass on SLVT share, utilization, channels, IR split, scan shift
 and the four-state netlist, and fail on 9 clock pins over 80 ps at SS
 and on flat timing (the same hold misses and slew pins). The
@@ -64,7 +65,7 @@ figures are those of run T19 (run T18's route, flow of commit 52d4848 to detaile
 |---|---|---|---|---|
 | `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +8.4 ps, `ccu_drain` +5.1 ps; top +15.5 ps; flat timing +5.4 ps | R9, R7, T19 | top met at SS in sign-off, +16.6 ps on the flow's extraction (E2) |
 | `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +30.8 ps in flat timing at SS | T19 | met at SS in sign-off (E2) |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top func -3.3 ps at FF and shift -27.3 ps at SS (3 endpoints), missed | R9, R7, T19 | top func -3.4 ps at FF and shift -29.0 ps at SS, the base revision's endpoints; the new register's paths +16.5 ps at FF (E2) |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.4 ps, `ccu_drain` +1.8 ps; top func -3.3 ps at FF and shift -27.3 ps at SS (2 endpoints), missed | R9, R7, T19 | top func -3.4 ps at FF and shift -29.0 ps at SS, the base revision's endpoints; the new register's paths +16.5 ps at FF (E2) |
 | SLVT share | at most 32% of cells | `ccu_bank` 0.12%, `ccu_drain` 0.08%, top 4.20% | R9, R7, T19 | top 4.19% (E2) |
 | Utilization | bank 52%, drain engine 55% | 52.2% and 55.6% of the core after routing (cells with taps and SRAMs, fill aside) | R9, R7 | partitions unchanged |
 | Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | R9, R7, T11 | unchanged |
@@ -156,7 +157,7 @@ in `signoff/pending`; the main items:
   made them worse (1,437 ps, run T19's first ECO), so they need
   repeaters placed before global route, where the router puts critical
   nets on M6 and M7.
-- Hold misses at three endpoints (run T19): 27.3 ps at SS and 24.2 ps
+- Hold misses at two endpoints (run T19): 27.3 ps at SS and 24.2 ps
   at FF in shift mode at the core reset synchronizer, whose clock pin
   the ECO put behind a new clock buffer after it had listed that mode's
   hold on the routed database, and 3.3 ps at FF on a scan path in
