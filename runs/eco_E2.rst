@@ -114,8 +114,9 @@ The part without DRC and LVS gave SIGNOFF PARTIAL: 26 checks passed,
 Sign-off counts 121 nets routed again where the stage's report counts
 73; the figure was not traced further.
 
-The DRC and LVS part: LVS passed (7 of 7 items, 1,203 s); DRC was
-still running when this record was written.
+The DRC and LVS part: LVS passed (7 of 7 items, 1,203 s). DRC was
+stopped unfinished, near window 125 of the 329 that it runs on, so
+that this work could land; it gave no result.
 
 The scan shift simulation of the ECO top and its partitions
 (``make scan-shift-skopelos_ccu`` with the ECO's build folder, as

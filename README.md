@@ -41,8 +41,8 @@ removed, the nine new flops on an existing clock leaf and scan chain,
 and the 73 changed nets routed clean. Its sign-off passes the frozen
 tables and shows the base revision's misses, with four more slew pins
 at SS, and its scan shift (16 chains, the nine new flops in chain 12)
-and four-state netlist runs pass; its LVS passes and its DRC was still
-running when this state was recorded.
+and four-state netlist runs pass; its LVS passes, and its DRC was
+stopped unfinished so that this work could land.
 Each open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
@@ -59,7 +59,7 @@ databases of runs R9 (the flow of commit 87fd995, built by `make` at
 eight threads) and R7 (the flow of commit 10a5b67, built by `make`; the
 later changes to the common pin and clock-tree stages leave its stages
 as they were, record `partitions_R8_R9`). The top's
-figures are those of run T19 (run T18's route, flow of commit 52d4848 to detailed route; ECO stage of commit eff1781; record `top_T19`), by one whole `signoff run --record`, unless T10, T11 or T13 is named. The ECO revision's figures are those of run E2 on run T19 (record `eco_E2`), by `signoff run signoff/eco/skopelos_ccu.toml` in two parts (DRC and LVS, and the rest).
+figures are those of run T19 (run T18's route, flow of commit 52d4848 to detailed route; ECO stage of commit eff1781; record `top_T19`), by one whole `signoff run --record`, unless T10, T11 or T13 is named. The ECO revision's figures are those of run E2 on run T19 (record `eco_E2`), by `signoff run signoff/eco/skopelos_ccu.toml` in two parts (DRC and LVS, whose DRC was stopped unfinished, and the rest).
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
@@ -180,8 +180,8 @@ in `signoff/pending`; the main items:
   Flat timing inside the top, which reads 4 to 6 ps worse hold inside a
   block, has not been run on them.
 - The ECO revision (run E2) was laid out on run T19, whose misses it
-  keeps, since the base revision is not signed off. Its DRC had not
-  ended when this state was recorded (record `eco_E2`). Its hand-off files and the base revision's
+  keeps, since the base revision is not signed off. Its DRC was
+  stopped unfinished (record `eco_E2`). Its hand-off files and the base revision's
   were written by running the hand-off recipes by hand on the final
   databases, because `make handoff-base` began to rebuild the top from
   its floorplan, whose inputs' dates the hand-updated stamps had left
