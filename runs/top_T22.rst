@@ -128,7 +128,40 @@ clone at that commit. Since ``eco.tcl`` is an input of every level's
 ECO stage, the partitions' ECO stages and everything after them run
 again.
 
-6 Open
+6 Trial T22a: a balance round on the global route's wires
+---------------------------------------------------------
+
+The partitions' registers were 33.4 ps apart on the global route's
+wires (589.3 to 622.7 ps at SS) against the specification's 12.5 ps.
+Trial T22a ran the global-route stage again in a scratch build from
+run T22's tree database, at four threads, with one more balance round
+at its end: the plan read on the route's estimate (one BUFx4 for
+``u_bank1`` and one for ``u_bank3``, to the latest partition,
+``u_bank2``), the buffers added inside an incremental route, legalized,
+and only their nets routed again. The stage's other results were those
+of run T22 to the tenth of a picosecond (setup -13.5 ps at SS, hold
++10.3 ps at SS and -1.6 ps at FF).
+
+.. table:: Partitions' registers on the global route's wires, SS
+
+   ============  ==============  ==============
+   Partition     Run T22         Trial T22a
+   ============  ==============  ==============
+   ``u_bank0``   615.5 ps        621.5 ps
+   ``u_bank1``   596.8 ps        624.7 ps
+   ``u_bank2``   622.7 ps        623.2 ps
+   ``u_bank3``   589.3 ps        614.9 ps
+   ``u_drain``   616.5 ps        616.5 ps
+   spread        33.4 ps         9.8 ps
+   top           674.0 ps        674.2 ps
+   ============  ==============  ==============
+
+``u_bank0``, whose branch got no buffer, moved by 6.0 ps. The round was
+run twice, as a draft and as committed in ``grt.tcl``, with the same
+figures. It has not been through a detailed route: run T22 goes on
+without it, and its figures after routing are not known.
+
+7 Open
 ------
 
 Everything from the partitions' ECO stages on was running when this

@@ -340,10 +340,14 @@ The tree is sized as follows.
   partition, ``u_bank0``, sets the target. BUFx4 stages of about 25 ps
   go in at the pins of the nearer partitions, and at the root of the
   top's own trees, in up to four rounds after the tree. Global route
-  reports the arrivals on its wires but adds no buffers. In run T13 a
-  round there moved the trunk's other branches by up to 22 ps once it
-  was routed again, which left the spread where it was (19 ps), and the
-  repair after it stopped with EST-0104.
+  balances once more on its wires, after every repair, by one round to
+  the latest partition, and routes only the new buffers' nets again. In
+  run T13 a round there was followed by a route from the start, which
+  moved the trunk's other branches by up to 22 ps, so the spread stayed
+  where it was (19 ps), and the repair after it stopped with EST-0104.
+  On run T22's global route the partitions' registers were 33.4 ps
+  apart; the incremental round (two buffers) brought them to 9.8 ps
+  (trial T22a).
 - Skew across partitions. The partitions' registers meet to within half
   a BUFx4 stage, 12.5 ps, at each balance, and the top's registers are
   clocked 40 ps after them.

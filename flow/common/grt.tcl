@@ -202,16 +202,30 @@ if {$grt_repair} {
     -congestion_report_file $build/reports/8_grt_congestion_repair.rpt
 }
 
-# The top's clock arrivals on the routed trunk are reported, not balanced
-# again. In run T13 a round of delay buffers here moved the other
-# branches of the trunk by up to 22 ps once it was routed again, so the
-# partitions' registers stayed 19 ps apart (621.0 to 639.7 ps), and
-# repair_design then stopped with EST-0104 (inconsistent parasitics
-# state), with incremental and with full routes alike.
+# The top's partitions are balanced once more on the global route's
+# wires, by one round of delay buffers to the latest partition, routed
+# incrementally so that no other wire moves. At placement estimates the
+# balance of run T22 left the partitions' registers 30.1 ps apart, and
+# 33.4 ps on this route's wires; the round put them 9.8 ps apart (trial
+# T22a, two buffers), the untouched u_bank0 moving by 6.0 ps. In run T13
+# a round here was followed by a route from the start, which moved the
+# trunk's other branches by up to 22 ps, and by repair_design, which
+# stopped with EST-0104; here the round comes after every repair, and
+# timing is read before the incremental route starts.
 if {[file exists flow/$level/balance.tcl]} {
   source flow/$level/balance.tcl
   find_clock_objects
   report_arrivals "global route"
+  set grt_target [partition_target]
+  set grt_plan [balance_plan $grt_target]
+  if {[llength $grt_plan]} {
+    global_route -start_incremental
+    balance_apply "global route" $grt_plan $grt_target
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  report_arrivals "balanced on global route"
   report_early_registers "global route"
 }
 
