@@ -67,6 +67,8 @@ its ``clk_noc`` figures are in the records.
    T21c   top             global route     -8.3 (GRT)      -0.058 (GRT)    -1.7 (GRT)  0         --   see record   top_T21.rst
    T22    every level     ECO, stopped     -33.9 (route)   -1.374 (route)  -1.2        0         0    see record   top_T22.rst
    T22a   top             global route     -13.5 (GRT)     -0.07 (GRT)     -1.6 (GRT)  0         --   see record   top_T22.rst
+   T22b   top             route (STA)      -33.9 (route)   not timed       not timed   --        --   see record   top_T22.rst
+   T22c   top             ECO, no route    +22.2 (est)     0 (est)         +6.5 (est)  --        --   see record   top_T22.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

@@ -161,7 +161,63 @@ run twice, as a draft and as committed in ``grt.tcl``, with the same
 figures. It has not been through a detailed route: run T22 goes on
 without it, and its figures after routing are not known.
 
-7 Open
+7 Trials T22b and T22c: the slow nets' drivers
+----------------------------------------------
+
+Read from run T22's detailed route and its extraction (SS alone, one
+thread, scratch session), 71 nets had a load over the 320 ps slew limit
+and 509 over 250 ps. Against the global route's estimate of the same
+nets (run T22's ``8_grt.odb``), the 60 of the 71 that the global route
+had over 200 ps read 1.36 times slower at the median (1.08 at the 10th
+percentile, 1.60 at the 90th). 63 of the 71 have a BUFx3 driver and 6 a
+BUFx5, with one to three loads 150 to 230 um away:
+
+.. code-block:: text
+
+   net       routed   load                          driver  pins  global route
+   net6727   426.3    u_bank1/req_wdata[97]         BUFx3   2     278.1 ps, 192.8 um
+   net6665   417.0    u_bank1/req_wdata[52]         BUFx3   2     323.4 ps, 191.1 um
+   net8725   413.0    place8725/A                   BUFx5   2     258.6 ps, 231.2 um
+   net6239   385.0    u_bank0/req_wdata[11]         BUFx3   2     283.2 ps, 181.6 um
+   net7446   385.0    u_bank0/fill_data[113]        BUFx5   3     298.0 ps, 239.7 um
+
+The ECO stage gives such a driver its SLVT twin, which barely helps,
+and splits only nets of two loads or more. Trial T22b replaced the
+drivers (BUFx2 to BUFx6f) of chosen nets by BUFx12f in the same
+session and timed them on the extracted wires:
+
+.. table:: Trial T22b, nets over the slew limit at SS on run T22's extraction
+
+   ==================================  ========  ===========  ===========  ==========
+   Drivers resized                     Count     Over 320 ps  Over 250 ps  Hold at SS
+   ==================================  ========  ===========  ===========  ==========
+   none                                0         71           509          --
+   of nets over 250 ps (routed)        466       9            135          +3.8 ps
+   of nets over 200 ps (routed)        1,111     9            128          +3.8 ps
+   of nets over 200 ps (global route)  382       21           345          +2.5 ps
+   of nets over 130 um                 1,191     22           240          +2.5 ps
+   of nets over 100 um                 1,893     9            149          -17.4 ps
+   ==================================  ========  ===========  ===========  ==========
+
+Setup stayed at -33.9 ps in each. The 9 nets left have the strong
+driver and one or two loads 190 to 240 um away. The routed slew
+therefore chooses the drivers better than the global route's or the
+span, and the ECO stage now resizes the weaker buffer and inverter
+drivers of every net over ``eco_strong_slew`` (250 ps at the top), and
+gives a net of one load that still misses a repeater half way.
+
+Trial T22c ran that ECO pass on run T22's detailed route in a scratch
+build, at four threads, with the detailed route left out (a stub in its
+place), to see the edits: 466 drivers resized, 403 cells to SLVT (run
+T22's pass: 471) and 99 to RVT, the same reset synchronizer listing
+(-44.3 ps in shift mode), 868 cells placed with the rest locked (at most
+6.9 um from where they stood, 750 um in all), 3 nets split and 1,695
+nets to route again. On its estimate of the changed nets setup read
++22.2 ps at SS and hold +6.5 ps at FF, with no pin over the slew limit.
+Neither trial has been routed, so the figures after detailed route are
+not known.
+
+8 Open
 ------
 
 Everything from the partitions' ECO stages on was running when this

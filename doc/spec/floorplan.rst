@@ -320,8 +320,8 @@ about 60 ps ahead of the mean, where hold buffers cost setup (run R3).
 The routed database is extracted in a stage of its own, and the ECO
 stage then repairs the last misses, first without changing a wire: a cell on a
 path that misses setup takes its SLVT twin where its output keeps 15 ps
-of hold, the driver of a net over the slew limit takes its SLVT twin,
-and a cell on a path that misses hold takes its RVT twin where its
+of hold, the driver of a net over the slew limit takes its SLVT twin
+(but see below for weaker buffers and inverters), and a cell on a path that misses hold takes its RVT twin where its
 output keeps 40 ps of setup. Twins of another threshold voltage have the
 same outline and pins. In run R3 the bank took 58 SLVT cells (0.22% of
 its cells, against the 32% limit) and went from -20.7 ps to +6.2 ps of
@@ -336,3 +336,15 @@ are lifted during that route and put back after it, because with them in
 place the router took every clock net up again. The bank's
 response-queue net (56 loads, 337 ps at FF after routing) was split so
 into three, and its worst load then had 42.5 ps (run R5).
+
+A weaker buffer or inverter that drives a net over the slew limit (at
+the top, over 250 ps at SS, ``eco_strong_slew``) takes BUFx12f or INVx13
+of its threshold voltage instead of its twin, and is placed alone and
+routed with the split nets; a net of one load that still misses gets a
+BUFx4 repeater half way to it. On run T22's detailed route 63 of the
+top's 71 nets over 320 ps at SS had a BUFx3 driver 150 to 230 um from
+its loads, on wires that read 1.36 times their global-route slew at the
+median. Resized on the routed wires, 9 of the 71 were left over the
+limit (trial T22b); in the ECO pass, run as far as its route on that
+database, the 466 resized drivers and 402 new buffers moved 6.9 um at
+most (trial T22c).

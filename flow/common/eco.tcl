@@ -395,17 +395,66 @@ if {[info exists eco_clock_buffer] && $eco_reroute} {
   }
 }
 
-# Slew: the driver of every net over its limit to SLVT
-foreach pin_name [missing_pins -max_slew] {
-  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+# Slew: a weaker buffer or inverter that drives a net over its limit
+# takes the strong master of its flavour (strong_master), and is placed
+# alone and routed with the split nets; any other driver takes its SLVT
+# twin. On run T22's detailed route 63 of the 71 nets over 320 ps at SS
+# had a BUFx3 driver 150 to 230 um from its loads, which no twin mends.
+# With the drivers of its nets over 250 ps made BUFx12f on the routed
+# wires, 9 nets were left over 320 ps (trial T22b on that route's
+# extraction). A level's eco_strong_slew takes drivers from that slew
+# on; otherwise from the limit.
+proc nets_over_slew {slew} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {[llength $pin] && [get_property $pin slew_max] > $slew} {
+        lappend nets [get_nets -of_objects $pin]
+        break
+      }
+    }
+  }
+  return $nets
+}
+proc net_drivers {net} {
+  set insts {}
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [file dirname [get_full_name $driver]]]
+    set inst [$::block findInst [file dirname [get_full_name $driver]]]
     if {$inst ne "NULL" && [base_logic $inst]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+set over_limit [lmap pin_name [missing_pins -max_slew] {get_nets -quiet -of_objects [get_pins $pin_name]}]
+set strong_drivers [dict create]
+if {$eco_reroute} {
+  set slow_nets [expr {[info exists eco_strong_slew] ? [nets_over_slew $eco_strong_slew] : $over_limit}]
+  foreach net $slow_nets {
+    foreach inst [net_drivers $net] {
+      set strong [strong_master [[$inst getMaster] getName]]
+      if {$strong ne ""} {
+        dict set strong_drivers [$inst getName] [list $inst $strong]
+      }
+    }
+  }
+}
+foreach net $over_limit {
+  foreach inst [net_drivers $net] {
+    if {![dict exists $strong_drivers [$inst getName]]} {
       swap $inst SL
       dict incr swapped SL
     }
   }
 }
+utl::report "ECO: [dict size $strong_drivers] buffer and inverter drivers of slow nets to be resized"
 
 # Hold: RVT on every failing path where setup has room
 swap_rounds min max $setup_guard R hold RVT
@@ -512,6 +561,14 @@ proc split_net {net} {
   lassign [net_pins $net] driver loads
   set parts [expr {($::split_loads + [llength $loads] - 1) / $::split_loads}]
   set count [expr {min($::split_parts, max(2, $parts))}]
+  if {$driver ne "NULL" && [llength $loads] && [llength $loads] < $count} {
+    # A net of one load: a repeater half way to it
+    set inst [repeat_far_loads $net $::split_buffer eco_split]
+    if {$inst ne "NULL"} {
+      dict set ::split_buffers [$inst getName] $inst
+      return [list $net [[$inst findITerm Y] getNet]]
+    }
+  }
   if {$driver eq "NULL" || [llength $loads] < $count} {
     utl::warn FLW 1 "ECO split: [$net getName] has too few loads or no driver, left as it is"
     return {}
@@ -554,6 +611,10 @@ foreach pin_name [missing_pins -max_slew -max_capacitance] {
     continue
   }
   set net [$term getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $strong_drivers [[$driver getInst] getName]]} {
+    continue
+  }
   if {[$net getSigType] eq "SIGNAL"} {
     dict set split_nets [$net getName] $net
   }
@@ -565,11 +626,25 @@ if {[dict size $split_nets] && !$eco_reroute} {
 if {[llength $hold_pins] && !$eco_reroute} {
   utl::warn FLW 5 "ECO: [llength $hold_pins] endpoints that miss hold left as routed"
 }
-if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted]) && $eco_reroute} {
+if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] || [dict size $strong_drivers]) && $eco_reroute} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   partitions_as_cells
   global_route -start_incremental
   partitions_as_blocks
+
+  # The slow nets' weaker drivers, resized inside the incremental route
+  # so that it routes their nets again
+  dict for {name entry} $strong_drivers {
+    lassign $entry inst strong
+    replace_cell $name $strong
+    dict set split_buffers $name $inst
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
 
   dict for {name net} $split_nets {
     foreach changed [split_net $net] {
@@ -664,7 +739,8 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted]) &
     set markers [clear_markers $build/reports/${eco_to}_drc.rpt $top_layer]
     set stale 0
   }
-  utl::report "ECO: [dict size $split_buffers] buffers on [dict size $split_nets] nets,\
+  utl::report "ECO: [dict size $strong_drivers] drivers resized,\
+    [dict size $split_buffers] cells placed, [dict size $split_nets] nets split,\
     [dict size $rerouted] nets routed again, $markers router markers, $stale of them\
     from a stopped pass"
   if {$markers > $stale} {

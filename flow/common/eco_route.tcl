@@ -169,6 +169,24 @@ proc clear_markers {report top_layer} {
 }
 
 # ----------------------------------------------------------------------
+# Strong drivers
+# ----------------------------------------------------------------------
+
+# The strong master of a buffer or inverter, in its own threshold
+# voltage, or "" where the master is at least as strong
+proc strong_master {name {buffer BUFx12f} {inverter INVx13}} {
+  if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*(_ASAP7_75t_[A-Z]+)$} $name match kind size suffix]} {
+    return ""
+  }
+  set strong [expr {$kind eq "BUF" ? $buffer : $inverter}]
+  regexp {x([0-9]+)} $strong match strong_size
+  if {$size >= $strong_size} {
+    return ""
+  }
+  return $strong$suffix
+}
+
+# ----------------------------------------------------------------------
 # Session of its own
 # ----------------------------------------------------------------------
 

@@ -44,20 +44,6 @@ foreach {name value} {long_wire_slew 250.0 long_wire_span 80.0 long_wire_rounds 
   }
 }
 
-# The strong twin of a buffer or inverter master, or "" where the master
-# is at least as strong
-proc strong_master {name} {
-  if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*(_ASAP7_75t_[A-Z]+)$} $name match kind size suffix]} {
-    return ""
-  }
-  set strong [expr {$kind eq "BUF" ? $::long_wire_buffer : $::long_wire_inverter}]
-  regexp {x([0-9]+)} $strong match strong_size
-  if {$size >= $strong_size} {
-    return ""
-  }
-  return $strong$suffix
-}
-
 # A point pushed out of a partition (with a micron to spare) to the
 # nearest edge that lies in a row, or {} where none does
 proc out_of_partitions {point} {
@@ -200,7 +186,7 @@ proc mend_net {net driver loads movable_name} {
     return pin_buffer
   }
 
-  set strong [strong_master $master]
+  set strong [strong_master $master $::long_wire_buffer $::long_wire_inverter]
   if {$strong ne ""} {
     replace_cell [$inst getName] $strong
     dict set movable [$inst getName] $inst

@@ -76,6 +76,17 @@ set grt_repair    0
 # pin and reopened with 2,474 markers, so that run kept its wires.
 set eco_reroute   1
 
+# A weaker buffer or inverter that drives a net with a load over
+# eco_strong_slew at SS takes BUFx12f or INVx13. The detailed route's
+# wires read slower than the global route's estimate: on run T22 the
+# nets over 320 ps after detailed route had 1.36 times their global
+# route slew at the median and 1.60 at the 90th percentile. With the
+# drivers of its nets over 250 ps resized on the routed wires, 9 nets
+# were left over 320 ps against 71 (trial T22b); from 200 ps (1,111
+# drivers) also 9, and with every driver of a net over 100 um (1,893)
+# also 9, with hold at SS 21 ps worse.
+set eco_strong_slew 250.0
+
 # Clock nets with a pin over eco_clock_path_slew at SS (the SDC's
 # clock-path limit of 80 ps, less 2 ps) take a clock repeater, and
 # register clock pins over eco_clock_sink_slew a clock buffer. The
