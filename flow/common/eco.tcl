@@ -692,8 +692,12 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
   # such nets are destroyed and the route is run again. The markers that
   # the stopped pass had found stay in the router's count to the end,
   # though no wire holds them. Run T22's first top pass stopped on a new
-  # pin in each of three tries (two SE pins and a D pin).
-  set route_tries 8
+  # pin in each of its first four tries (SE and D pins of scan flops),
+  # each try going further than the one before (336, 669, 982 and
+  # 1,997 s). After pin_access on trial T22c's placed database no pin
+  # lacked an access point, and none of the pins lay beside a cell that
+  # the ECO had placed, so the pins cannot be found ahead of the route.
+  set route_tries 12
   set stale       0
   file delete $build/reports/${eco_to}_drc.rpt
   for {set try 1} {$try <= $route_tries} {incr try} {
