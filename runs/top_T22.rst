@@ -217,10 +217,49 @@ nets to route again. On its estimate of the changed nets setup read
 Neither trial has been routed, so the figures after detailed route are
 not known.
 
-8 Open
+8 Second build of the top, stopped in its first ECO pass
+--------------------------------------------------------
+
+At commit fd9d916 the partitions' ECO stages and everything after them
+ran again with the same figures as before: the partitions' final
+reports, the top's long-wire rounds (390 and 170 nets, 363 and 168
+repeaters), the global route (setup -13.5 ps at SS, hold -1.6 ps at
+FF, 6 pins over 320 ps), the detailed route (1 h 38 min at ten
+threads, nine passes from 30,463 to 0 violations) and the first ECO
+pass's edits (471 cells to SLVT, 99 to RVT, 397 hold buffers). Its
+route then stopped on a pin without access point in each of its first
+four tries, the first three on the pins of the first build, each try
+going further than the one before:
+
+.. table:: Run T22, first top ECO pass, route tries
+
+   =====  ======  ==================================================
+   Try    Time    Stopped on
+   =====  ======  ==================================================
+   1      336 s   ``u_noc_rx/fill_store[2928]`` SE
+   2      669 s   ``u_noc_tx/entry[1260]`` D
+   3      982 s   ``u_port1/entry[47]`` SE
+   4      1997 s  ``u_noc_rx/fill_store[413]`` D
+   =====  ======  ==================================================
+
+Two probes on trial T22c's placed database (section 7) looked for the
+cause ahead of the route: after ``pin_access`` every one of its 167,226
+signal pins had a preferred access point, and none of the four flops
+had a cell beside it that the ECO had placed (trial T22c places the
+same hold buffers). The pins therefore cannot be picked out before the
+route, and commit 7591165 lets the route try twelve times.
+
+The run was stopped by its own process group during its fifth try, at
+commit b475049, since commits b1a013e (balance on the global route's
+wires), 28bea51 (the slow nets' drivers in the ECO) and 7591165 change
+the stages from the partitions' global route on, and a clean run of
+that flow (run T23) was started in its place. Run T22's build folder
+keeps every stage up to the top's detailed route and its extraction.
+
+9 Open
 ------
 
-Everything from the partitions' ECO stages on was running when this
-record was last written: the top's second build, its ECO passes, the
-final stage, the GDS, every ``signoff run``, the ECO revision, the own
-checks and the hand-off.
+Run T22 did not reach the top's final stage, its GDS, any
+``signoff run``, the ECO revision, the own checks or the hand-off. The
+balance round, the ECO's driver resizing and the ECO route's retries
+are measured by no routed run yet.

@@ -41,6 +41,14 @@ the frozen tables and shows run T19's misses; its scan shift and
 four-state netlist runs and its LVS pass, and its DRC was stopped
 unfinished. It has not been laid out on run T21.
 Each open item stands in `signoff/pending` with its figure.
+Three later commits change the top's flow and are measured only by
+trials on run T22's databases (record `top_T22`): the global route ends
+with a balance round on its own wires (partitions' registers 9.8 ps
+apart against 33.4 ps, trial T22a), the ECO stage gives a slow net's
+weaker buffer or inverter driver BUFx12f or INVx13 (on T22's routed
+wires 9 nets over the slew limit against 71, trial T22b), and the ECO
+route tries up to twelve times. No routed run has them yet; run T23, a
+clean `make signoff` at commit 7591165, has been started.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
 its reason from a report: the transmit FIFO's write-pointer
@@ -155,23 +163,31 @@ in `signoff/pending`; the main items:
   (run T19: 377), worst 551.7 ps. Global route mends the long wires
   that its own parasitics show over 250 ps (run T21: 479 nets before,
   78 after two rounds), but each round routes the design again and
-  turns other long wires slow, and 480 nets read over 250 ps after the
-  detailed route. Repair after the tree at routed wire figures put
-  repeaters over the partitions. A trial that also split every wire
-  over 140 um at global route (T21b) overflowed it, and with the
-  repeaters kept on the wires' lines (T21c) it left fewer pins over the
-  limit and more nets over the aim, undecided at global route (record
-  `top_T21`).
+  turns other long wires slow, and the detailed route's wires read
+  slower than the global route's estimate (1.36 times at the median on
+  run T22). Repair after the tree at routed wire figures put repeaters
+  over the partitions. A trial that also split every wire over 140 um
+  at global route (T21b) overflowed it, and with the repeaters kept on
+  the wires' lines (T21c) it left fewer pins over the limit and more
+  nets over the aim, undecided at global route (record `top_T21`). On
+  run T22's detailed route 63 of the 71 nets over the limit had a BUFx3
+  driver, which the ECO's SLVT twin does not mend; the ECO stage now
+  resizes such drivers (commit 28bea51, trials T22b and T22c, record
+  `top_T22`), not yet through a routed run.
 - The partitions' registers stood 35.0 ps apart at run T21's global
   route against the 12.5 ps that the specification derives, and a
   balance by SLVT twins on the routed wires (trial, record `top_T18`)
-  cost 18.8 ps of hold. Repair at global route stays off for the top
+  cost 18.8 ps of hold. A balance round on the global route's wires,
+  routed incrementally (commit b1a013e), brought run T22's 33.4 ps to
+  9.8 ps at global route (trial T22a); the figure after detailed route
+  is not known. Repair at global route stays off for the top
   except the long-wire step. The core reset path into the partitions
   is met by clocking its register 100 ps early.
 - Flat timing read `clk_core` setup 10.1 ps worse than sign-off
   through the views on run T21, because the partitions' views were
   written at an ideal clock edge. Commit 1b33a01 writes them at the
-  clock-pin slew of the top's tree; no finished run has them yet.
+  clock-pin slew of the top's tree; run T22 was laid out with them up
+  to its detailed route, and no finished run has them yet.
 - The partitions' margins are thin: `ccu_drain`'s port registers are
   61.7 ps from their mean against 62.5 ps, after the ECO gave the clock
   buffers of its north-edge skid registers their SLVT twins (they had
@@ -203,12 +219,15 @@ in `signoff/pending`; the main items:
   stages that they did not run again were updated by hand. A clean
   `make signoff handoff` at ten threads (run T22, record `top_T22`)
   began on an empty build folder at commit b804bb0 and went on at
-  commit 8c40802 (new views) and at commit fd9d916, after its first
-  top ECO pass stopped on pins without access point and its hand-off
-  started a partition flow for the ECO revision. Its partitions
-  reproduce runs R9 and R7. Its top routed with no violation and read
-  -33.9 ps of setup at SS and 110 slew pins before the ECO; it is being
-  built again from the partitions' ECO stages, which commit fd9d916
-  changes.
+  commits 8c40802 (new views) and fd9d916, after its first top ECO pass
+  stopped on pins without access point and its hand-off started a
+  partition flow for the ECO revision. Its partitions reproduce runs R9
+  and R7. Its top routed with no violation and read -33.9 ps of setup
+  at SS and 71 nets over the slew limit before the ECO; its first ECO
+  pass stopped again on pins without access point in four tries, and
+  the run was stopped in its fifth in favour of run T23 (commit
+  7591165, the flow changes above), a clean `make signoff handoff` at
+  ten threads on an empty build folder, which had not finished when
+  this was written.
 - The block totals about 173,000 synthesized cells against the 117,000
   planned; the first synthesis record in `runs/` gives the reasons.
