@@ -19,9 +19,11 @@ the cluster grid on the block's M7 straps.
 
 The figures of the outline, the partitions, the pins, the supply straps
 and the feed points are read from the top's floorplan databases of run
-T12, whose floorplan every later run keeps, the routed runs T18 and T19
+T12, whose floorplan every later run keeps, the routed runs T18 to T21
 among them. The clock latency, the IR drop and the other figures that
-only a routed top gives are those of run T19's sign-off. The port
+only a routed top gives are those of run T21's sign-off, and the
+hand-off models' figures those of run T19, the last run whose hand-off
+files were written. The port
 budgets, pin order, supply pattern and hand-off files follow from the
 committed constraints and flow.
 
@@ -187,9 +189,10 @@ six of the latter on the narrow VSS shape of section 4.1.
 
 The static IR limit of 3% is shared between the levels, with 2.0% for
 the top and 1.0% for each partition (specification, section 10.5).
-Run T19's sign-off reached 1.39% on VDD and 1.26% on VSS in the top,
-and 1.76% and 1.98% in the top with ``ccu_bank`` and with
-``ccu_drain``, with 480 feed points on VDD and 462 on VSS. A cluster
+Run T21's sign-off reached 1.39% on VDD (at ``u_bank0``) and 1.26% on
+VSS (at ``u_bank3``) in the top, and the own IR split check 1.76% and
+1.98% in the top with ``ccu_bank`` and with ``ccu_drain``, with 480 feed
+points on VDD and 462 on VSS. A cluster
 grid with fewer or other landing points must be analysed again with its
 own points.
 
@@ -211,17 +214,22 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The cluster's clock
 must therefore reach the flops on the other side of each port at that
 time, which means balancing its own tree against the block's insertion
-delay. The mean arrivals of run T19's sign-off are listed below, with
+delay. The mean arrivals of run T21's sign-off are listed below, with
 the largest distance of a port register's clock from the mean.
 
-.. table:: Clock arrival at the port registers, run T19
+.. table:: Clock arrival at the port registers, run T21
 
    ============  ========  ========  ========  ==========================
    Clock         SS        TT        FF        Largest from the mean, SS
    ============  ========  ========  ========  ==========================
-   ``clk_core``  618.6 ps  454.3 ps  357.7 ps  51.7 ps
-   ``clk_noc``   270.0 ps  199.0 ps  158.5 ps  28.4 ps
+   ``clk_core``  619.4 ps  455.1 ps  358.6 ps  59.6 ps
+   ``clk_noc``   272.9 ps  201.0 ps  160.1 ps  26.5 ps
    ============  ========  ========  ========  ==========================
+
+In shift mode the port registers include the core reset's register
+(``u_link_reset/core_rst_n``), clocked about 100 ps early by design, at
+114.5 ps from the mean at SS, within the 500 ps that sign-off allows in
+that mode.
 
 The hand-off Liberty models of run T19 give each clock pin two minimum
 and two maximum clock tree paths at SS: 311.7 and 473.1 ps, and 646.2
