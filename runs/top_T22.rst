@@ -246,8 +246,12 @@ Two probes on trial T22c's placed database (section 7) looked for the
 cause ahead of the route: after ``pin_access`` every one of its 167,226
 signal pins had a preferred access point, and none of the four flops
 had a cell beside it that the ECO had placed (trial T22c places the
-same hold buffers). The pins therefore cannot be picked out before the
-route, and commit 7591165 lets the route try twelve times.
+same hold buffers), and each of the four pins kept the preferred access
+point that the detailed route had stored for it (SE on M1, D on M2);
+of the 166,422 pins common to both databases 1,003 had new ones, 995 of
+them the resized drivers' A and Y pins. The pins therefore cannot be
+picked out before the route, and commit 7591165 lets the route try
+twelve times.
 
 The run was stopped by its own process group during its fifth try, at
 commit b475049, since commits b1a013e (balance on the global route's
