@@ -249,7 +249,7 @@ had a cell beside it that the ECO had placed (trial T22c places the
 same hold buffers), and each of the four pins kept the preferred access
 point that the detailed route had stored for it (SE on M1, D on M2);
 of the 166,422 pins common to both databases 1,003 had new ones, 995 of
-them the resized drivers' A and Y pins. The pins therefore cannot be
+them A and Y pins (the 466 resized drivers have 932). The pins therefore cannot be
 picked out before the route, and commit 7591165 lets the route try
 twelve times.
 
