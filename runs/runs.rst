@@ -11,7 +11,7 @@ OCV and the specified uncertainty: with ideal clocks after legal
 placement for the P runs and T1 to T5, with the trees and placement or
 global-route parasitics for C1 and T6 to T8, on extracted parasitics for
 R1 and R2, and by ``signoff run`` on the final databases for R3 to R9,
-T10, T18, T19, T21 and E2 (E2 without DRC and LVS); T19a's and T20's on the flow's extraction of their final databases; T11's are after the tree, with placement parasitics, T13's on the
+T10, T18, T19, T21 and E2 (E2 without DRC and LVS); T19a's and T20's, and T23's partition figures, on the flow's extraction of their final databases; T11's are after the tree, with placement parasitics, T13's on the
 flow's extraction of its detailed route, with no repair after the tree,
 and E1's
 on T10's extracted parasitics and the changed nets' estimates.
@@ -69,6 +69,7 @@ its ``clk_noc`` figures are in the records.
    T22a   top             global route     -13.5 (GRT)     -0.07 (GRT)     -1.6 (GRT)  0         --   see record   top_T22.rst
    T22b   top             route (STA)      -33.9 (route)   not timed       not timed   --        --   see record   top_T22.rst
    T22c   top             ECO, no route    +22.2 (est)     0 (est)         +6.5 (est)  --        --   see record   top_T22.rst
+   T23    every level     partitions, GDS  +7.4, +15.6     0               +1.8, +3.0  0         0    see record   top_T23.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

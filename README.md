@@ -227,7 +227,14 @@ in `signoff/pending`; the main items:
   pass stopped again on pins without access point in four tries, and
   the run was stopped in its fifth in favour of run T23 (commit
   7591165, the flow changes above), a clean `make signoff handoff` at
-  ten threads on an empty build folder, which had not finished when
-  this was written.
+  ten threads on an empty build folder (record `top_T23`). Its
+  partitions reached their final databases and GDS (bank as in run
+  T22; drain engine +15.6 ps of setup at SS and +3.0 ps of hold at FF
+  on the flow's extraction); the top had not been built when this was
+  written.
+- The drain engine's layout does not repeat exactly at a fixed thread
+  count: from the same netlist, runs T22 and T23 mirrored 7,805 and
+  7,804 cells in its detailed placement, and their figures differ from
+  there on (global-route setup +4.7 and +6.0 ps). The bank repeats.
 - The block totals about 173,000 synthesized cells against the 117,000
   planned; the first synthesis record in `runs/` gives the reasons.
