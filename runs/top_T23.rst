@@ -54,14 +54,23 @@ its final stage reads within about a picosecond of run T22's:
    drivers resized     --              0
    ==================  ==============  ==============
 
-2 Open
+2 Top, to the tree
+------------------
+
+The partitions' views were written from these final databases, and the
+top was placed and its tree built at ten threads. With the drain
+engine's new view the top's placement differs from run T22's. The
+tree's balance took four rounds (39, 6, 1 and 0 delay buffers) to a
+fixed target of 621.3 ps, and left the partitions' registers at 611.4
+to 641.2 ps at SS on placement estimates (run T22: 608.7 to 638.8 ps),
+with the top's registers at 662.3 ps.
+
+3 Open
 ------
 
-When this record was written (06:00 to 06:40 on the day of the run),
-both partitions had their final databases and GDS, and the run was
-writing the partitions' views and starting the top. The top's
-placement, tree, global route with its balance round, detailed route,
-both ECO passes with the strong drivers, the final stage, every
-``signoff run``, the ECO revision, the own checks and the hand-off are
-still to run. Those stages are what the three flow commits change, so
-none of their figures is known yet.
+When this record was written the top's global route, with its balance
+round at the end, was running. Its figures, the detailed route, both
+ECO passes with the strong drivers, the final stage, every ``signoff
+run``, the ECO revision, the own checks and the hand-off are still to
+come. Those are the stages that the three flow commits change, so none
+of their figures is known yet.

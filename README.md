@@ -230,8 +230,8 @@ in `signoff/pending`; the main items:
   ten threads on an empty build folder (record `top_T23`). Its
   partitions reached their final databases and GDS (bank as in run
   T22; drain engine +15.6 ps of setup at SS and +3.0 ps of hold at FF
-  on the flow's extraction); the top had not been built when this was
-  written.
+  on the flow's extraction); the top had been placed and its tree
+  built, and its global route was running, when this was written.
 - The drain engine's layout does not repeat exactly at a fixed thread
   count: from the same netlist, runs T22 and T23 mirrored 7,805 and
   7,804 cells in its detailed placement, and their figures differ from
