@@ -674,6 +674,14 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
 
   place_alone $split_buffers
 
+  # Run T22's first top ECO pass stopped on a pin without access point
+  # (DRT-1231) in each of four tries, each on a net that it had not
+  # touched, whose wire ended on a cell line beside the pin's access point
+  # (see boundary_pin_nets). Such nets are routed again, and the route
+  # still tries up to eight times.
+  dict for {name net} [clear_boundary_pins] {
+    dict set rerouted $name $net
+  }
   # Wires of the changed nets
   dict for {name net} $rerouted {
     set wire [$net getWire]
@@ -685,58 +693,8 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
 
   set rules [lift_clock_rules]
 
-  # The router can stop on a pin with no access point (DRT-1231) on a net
-  # that was not touched. A scan flop's SE pin has a long M2 shape, which
-  # its net's wire may meet at the end away from the access point; a
-  # worker whose box cuts the pin between the two stops. The wires of
-  # such nets are destroyed and the route is run again. The markers that
-  # the stopped pass had found stay in the router's count to the end,
-  # though no wire holds them. Run T22's first top pass stopped on a new
-  # pin in each of its first four tries (SE and D pins of scan flops),
-  # each try going further than the one before (336, 669, 982 and
-  # 1,997 s). After pin_access on trial T22c's placed database no pin
-  # lacked an access point, and none of the pins lay beside a cell that
-  # the ECO had placed, so the pins cannot be found ahead of the route.
-  set route_tries 12
-  set stale       0
-  file delete $build/reports/${eco_to}_drc.rpt
-  for {set try 1} {$try <= $route_tries} {incr try} {
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $build/reports/${eco_to}_drc.rpt \
-        -output_maze $build/reports/${eco_to}_maze.log \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    utl::report "ECO route $try: [expr {[clock seconds] - $start}] s"
-    if {!$failed} {
-      break
-    }
-    set found [regexp -all -inline {with (\d+) violations} $text]
-    if {[llength $found]} {
-      incr stale [lindex $found end]
-    }
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $blocked] || $try == $route_tries} {
-      error "the ECO route failed: $message"
-    }
-    foreach {match pin_name} $blocked {
-      set term [$block findITerm $pin_name]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        error "the ECO route found no access point on $pin_name, which is on no net"
-      }
-      set net [$term getNet]
-      utl::report "ECO route $try: no access point on $pin_name, [$net getName] routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set rerouted [$net getName] $net
-    }
-  }
+  lassign [eco_detailed_route $build/reports/${eco_to}_drc.rpt 8] stale again
+  set rerouted [dict merge $rerouted $again]
 
   set markers [marker_count $build/reports/${eco_to}_drc.rpt]
   if {$markers > $stale} {

@@ -43,6 +43,177 @@ proc restore_clock_rules {rules} {
 }
 
 # ----------------------------------------------------------------------
+# Wires that stop the router on a pin
+# ----------------------------------------------------------------------
+
+# The detailed router works in boxes of whole global-route cells. A net
+# enters a box with each pin on which one of its wires ends inside the
+# box, edges included, and the router stops (DRT-1231, "does not have
+# access point") when none of that pin's access points lies in the box.
+# A finished route leaves its wires split where the boxes of its last
+# passes met, so a wire can end on a cell line a few nanometres from its
+# pin's access point, on the pin's M2 shape. Every box of an ECO route's
+# first pass opens such a net. Run T22's routed top had 105 signal nets
+# with a wire point on a cell line and on a pin of the net; the four pins
+# that stopped its first ECO route were among them, each 3 to 9 nm from
+# its access point on a line a whole number of boxes from the die's
+# corner (u_noc_rx/fill_store[2928] SE at x = 87.780 um, 154 cells of
+# 0.57 um). Their wires are destroyed ahead of the route, which routes
+# them again. Clock nets keep their wires and are listed.
+proc boundary_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "boundary_pin_nets: the database has no global-route cell grid"
+  }
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  if {![dict size $lines_x] || ![dict size $lines_y]} {
+    error "boundary_pin_nets: the global-route cell grid is empty"
+  }
+
+  set nets [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    # Wire points on a cell line, with their layer
+    set points {}
+    set layer ""
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+          lappend points [list $layer $x $y]
+        }
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    # Pin shapes of the net
+    set shapes {}
+    foreach term [$net getITerms] {
+      foreach shape [$term getGeometries] {
+        lassign $shape tech_layer rect
+        lappend shapes [list [$tech_layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set hit 0
+    foreach point $points {
+      lassign $point layer x y
+      foreach shape $shapes {
+        lassign $shape shape_layer left bottom right top
+        if {$shape_layer eq $layer && $left <= $x && $x <= $right && $bottom <= $y && $y <= $top} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Destroys the wires of boundary_pin_nets' signal nets and returns them
+proc clear_boundary_pins {} {
+  set cleared [dict create]
+  set clocks {}
+  dict for {name net} [boundary_pin_nets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks $name
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set cleared $name $net
+  }
+  utl::report "ECO route: [dict size $cleared] nets with a wire end on a pin and a cell line routed again"
+  if {[llength $clocks]} {
+    utl::warn FLW 13 "ECO route: clock nets with a wire end on a pin and a cell line kept: [join $clocks {, }]"
+  }
+  return $cleared
+}
+
+# The ECO's detailed route. Should it still stop on a pin without access
+# point, the net of that pin is routed again in the next try. Returns the
+# markers that a stopped try had counted, which stay in the router's
+# count to the end though no wire holds them, and the nets routed again.
+proc eco_detailed_route {report tries} {
+  set block [ord::get_db_block]
+  set stale 0
+  set again [dict create]
+  file delete $report
+  for {set try 1} {$try <= $tries} {incr try} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $report \
+        -output_maze [file rootname $report]_maze.log \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    utl::report "ECO route $try: [expr {[clock seconds] - $start}] s"
+    if {!$failed} {
+      return [list $stale $again]
+    }
+    set found [regexp -all -inline {with (\d+) violations} $text]
+    if {[llength $found]} {
+      incr stale [lindex $found end]
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $blocked] || $try == $tries} {
+      error "the ECO route failed: $message"
+    }
+    foreach {match pin_name} $blocked {
+      set term [$block findITerm $pin_name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "the ECO route found no access point on $pin_name, which is on no net"
+      }
+      set net [$term getNet]
+      utl::report "ECO route $try: no access point on $pin_name, [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set again [$net getName] $net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Router markers left at the ECO's buffers
 # ----------------------------------------------------------------------
 
@@ -152,19 +323,17 @@ proc clear_markers {report top_layer} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set nets [dict merge $nets [clear_boundary_pins]]
   global_route -end_incremental
 
   set rules [lift_clock_rules]
-  detailed_route \
-    -output_drc $report \
-    -output_maze [file rootname $report]_maze.log \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 10 \
-    -verbose 1
+  lassign [eco_detailed_route $report 4] stale again
   restore_clock_rules $rules
 
-  set count [marker_count $report]
-  utl::report "ECO markers: [dict size $nets] nets routed again, $count markers left"
+  # Markers of the route, less those that a stopped try had counted
+  set count [expr {[marker_count $report] - $stale}]
+  utl::report "ECO markers: [expr {[dict size $nets] + [dict size $again]}] nets routed again,\
+    $count markers left, $stale more counted by a stopped try"
   return $count
 }
 

@@ -384,6 +384,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Nets that would stop the detailed route on a pin (eco_route.tcl)
+set boundary_nets [clear_boundary_pins]
 global_route -end_incremental
 
 # ----------------------------------------------------------------------
@@ -414,20 +416,20 @@ puts $report "cells moved        $moved"
 puts $report "cells resized      $resized"
 puts $report "cells removed      [llength $removed] ([join $removed {, }])"
 puts $report "fill cleared       $cleared"
-puts $report "nets routed again  [dict size $touched]"
+puts $report "nets routed again  [dict size $touched], and [dict size $boundary_nets] whose wires end on a pin and a cell line"
 puts $report "new cells"
 foreach inst $added {
   puts $report [format "  %-48s %-22s %s" [$inst getName] [[$inst getMaster] getName] \
     [lmap value [$inst getLocation] {format %.3f [expr {double($value) / $units}]}]]
 }
 puts $report "nets routed again"
-foreach name [lsort [dict keys $touched]] {
+foreach name [lsort [dict keys [dict merge $touched $boundary_nets]]] {
   puts $report "  $name"
 }
 close $report
 
 utl::report "ECO: [llength $added] cells added, $moved moved, $resized resized, [llength $removed] removed,\
-  [dict size $touched] nets to route again"
+  [dict size $touched] nets to route again, [dict size $boundary_nets] more ending on a pin and a cell line"
 if {$moved || $resized} {
   error "the ECO moved $moved and resized $resized cells of the base revision"
 }

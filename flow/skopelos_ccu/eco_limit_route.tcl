@@ -18,48 +18,11 @@ set rules [lift_clock_rules]
 # Route
 # ----------------------------------------------------------------------
 
-# A stop on a pin without access point (DRT-1231) is met by routing that
-# pin's net again, up to three passes
-set stale 0
-set again {}
-file delete $out/reports/eco_limit_drc.rpt
-for {set try 1} {$try <= 3} {incr try} {
-  set start [clock seconds]
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $out/reports/eco_limit_drc.rpt \
-      -output_maze $out/reports/eco_limit_maze.log \
-      -droute_end_iter 64 \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  utl::report "ECO route $try: [expr {[clock seconds] - $start}] s"
-  if {!$failed} {
-    break
-  }
-  set found [regexp -all -inline {with (\d+) violations} $log]
-  if {[llength $found]} {
-    incr stale [lindex $found end]
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $blocked] || $try == 3} {
-    error "the ECO route failed: $message"
-  }
-  foreach {match pin_name} $blocked {
-    set term [$block findITerm $pin_name]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "the ECO route found no access point on $pin_name, which is on no net"
-    }
-    set net [$term getNet]
-    utl::report "ECO route $try: no access point on $pin_name, [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend again [$net getName]
-  }
-}
+# The nets whose wires end on a pin and a cell line were routed again by
+# eco_limit.tcl. Should the route still stop on a pin without access
+# point (DRT-1231), that pin's net is routed again, up to three tries.
+lassign [eco_detailed_route $out/reports/eco_limit_drc.rpt 3] stale again_nets
+set again [dict keys $again_nets]
 
 restore_clock_rules $rules
 
