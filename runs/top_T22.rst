@@ -267,3 +267,51 @@ Run T22 did not reach the top's final stage, its GDS, any
 ``signoff run``, the ECO revision, the own checks or the hand-off. The
 balance round, the ECO's driver resizing and the ECO route's retries
 are measured by no routed run yet.
+
+10 The cause of the ECO route's stops
+-------------------------------------
+
+A later probe read the wires of the four stopped pins' nets in run
+T22's ``9_route.odb`` (Python in ``openroad``, scratch). Each net's wire
+reaches its pin on M2 and has a point on the pin's M2 shape 3 to 27 nm
+from the pin's access point, and each such point lies exactly on a
+line of the global-route cell grid (0.57 um cells):
+
+.. table:: Wire points of the stopped pins' nets, run T22's route
+
+   ====================================  ============  ====================  ==========
+   Pin                                   Access x      Wire point on line    Cell line
+   ====================================  ============  ====================  ==========
+   ``u_noc_rx/fill_store[2928]`` SE      87.777 um     87.780 um             154
+   ``u_noc_tx/entry[1260]`` D            47.889 um     47.880 um             84
+   ``u_port1/entry[47]`` SE              11.961 um     11.970 um             21
+   ``u_noc_rx/fill_store[413]`` D        100.917 um    100.890 um            177
+   ====================================  ============  ====================  ==========
+
+As read in the router's source (its worker's net set-up), the detailed
+router works in boxes of whole cells (seven at its first pass) and
+takes into a box's net every pin on which one of the net's
+wires ends inside the box, its edges included; it stops (DRT-1231) when
+none of that pin's access points lies in the box. A box whose edge
+passes through such a point has the wire's end on its edge and the
+access point a few nanometres outside. The first three lines are whole
+multiples of seven cells, the first pass's boxes; the fourth pin was
+met in the second pass, whose boxes are offset. A finished route leaves
+such points where the boxes of its last passes met, and an ECO route's
+first pass opens every box, so it meets them all. The earlier probes
+(section 8) looked at access points alone, which is why they found no
+fault.
+
+A scan of the same database for wire points on a cell line that lie on
+a pin of the net found 120 nets (105 on cells' pins, 15 on the top's
+ports; 12 s in the ECO session), the four among them. Commit 222a4ce
+destroys those wires inside the ECO's incremental global route, so
+that the detailed route routes them again, in the ECO stage, in its
+marker clean-up and in the write-limit ECO, and keeps the retry on
+DRT-1231 (eight tries in the ECO stage) as a fall-back. No routed run
+had the change when this section was written. The procedure's comment
+at that commit says 3 to 9 nm; the fourth pin's point lies 27 nm from
+its access point. The comment is left as it stands until the next
+change to the flow, since any change to that file reruns every level's
+ECO stage.
+

@@ -65,12 +65,18 @@ fixed target of 621.3 ps, and left the partitions' registers at 611.4
 to 641.2 ps at SS on placement estimates (run T22: 608.7 to 638.8 ps),
 with the top's registers at 662.3 ps.
 
-3 Open
-------
+3 Stopped
+---------
 
-When this record was written the top's global route, with its balance
-round at the end, was running. Its figures, the detailed route, both
-ECO passes with the strong drivers, the final stage, every ``signoff
-run``, the ECO revision, the own checks and the hand-off are still to
-come. Those are the stages that the three flow commits change, so none
-of their figures is known yet.
+The run was resumed in the next session at the same commit, and its
+global route ran again from the tree's database. It was stopped by its
+own process group seven minutes in, before the route had written
+anything, when the cause of the ECO route's stops was found in run
+T22's routed database (record top_T22, section 10): each stop came from
+a wire that ended on a global-route cell line beside its pin's access
+point, and the ECO route of this commit would meet such wires again.
+Commit 222a4ce routes those nets again ahead of the ECO route. Since
+``eco.tcl`` is an input of every level's ECO stage, the change reruns
+both partitions from their ECO stage and the whole top, so a clean run
+of that commit (run T24) took this run's place. Run T23 has no figure
+from the global route on.
