@@ -348,7 +348,7 @@ if {[info exists eco_clock_buffer] && $eco_reroute} {
 
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   partitions_as_cells
-  global_route -start_incremental
+  global_route -start_incremental {*}$grt_options
   partitions_as_blocks
   source $kit/setRC.tcl
   set clock_buffers {}
@@ -384,7 +384,7 @@ if {[info exists eco_clock_buffer] && $eco_reroute} {
     dict set rerouted [$output_net getName] $output_net
   }
   place_alone $split_buffers
-  global_route -end_incremental
+  global_route -end_incremental {*}$grt_options
   dict for {name net} $rerouted {
     est::estimate_parasitic_net [sta::find_net $name]
   }
@@ -629,7 +629,7 @@ if {[llength $hold_pins] && !$eco_reroute} {
 if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] || [dict size $strong_drivers]) && $eco_reroute} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   partitions_as_cells
-  global_route -start_incremental
+  global_route -start_incremental {*}$grt_options
   partitions_as_blocks
 
   # The slow nets' weaker drivers, resized inside the incremental route
@@ -689,7 +689,7 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental {*}$grt_options
 
   set rules [lift_clock_rules]
 

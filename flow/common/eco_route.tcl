@@ -2,6 +2,19 @@
 # eco_route.tcl            Placement and route of cells added by ECO
 # ======================================================================
 
+# The level's global-route options (grt_options, from its settings) go
+# with every incremental route. global_route sets -resistance_aware
+# afresh at each call, so an incremental route without it assigns its
+# nets' layers with no regard to their resistance. In trial T22d the
+# ECO's incremental route, without the options, put the 466 resized
+# drivers' nets of run T22's top mostly on M3, where the main route had
+# them on M5 to M7, and 75 nets read over the 320 ps slew limit once
+# extracted; with them, a global route of the same ECO (trial T22e) laid
+# those nets 85% on M6 and M7 and 4% on M3.
+if {![info exists grt_options]} {
+  set grt_options {}
+}
+
 # Only the cells of a dict (name to instance) are placed, every other
 # cell is locked, so that no wire of an untouched net loses its pin
 proc place_alone {movable} {
@@ -55,7 +68,7 @@ proc restore_clock_rules {rules} {
 # pin's access point, on the pin's M2 shape. Every box of an ECO route's
 # first pass opens such a net. Run T22's routed top had 105 signal nets
 # with a wire point on a cell line and on a pin of the net; the four pins
-# that stopped its first ECO route were among them, each 3 to 9 nm from
+# that stopped its first ECO route were among them, each 3 to 27 nm from
 # its access point on a line a whole number of boxes from the die's
 # corner (u_noc_rx/fill_store[2928] SE at x = 87.780 um, 154 cells of
 # 0.57 um). Their wires are destroyed ahead of the route, which routes
@@ -303,7 +316,7 @@ proc clear_markers {report top_layer} {
 
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   partitions_as_cells
-  global_route -start_incremental
+  global_route -start_incremental {*}$::grt_options
   partitions_as_blocks
 
   set nets [dict create]
@@ -324,7 +337,7 @@ proc clear_markers {report top_layer} {
     }
   }
   set nets [dict merge $nets [clear_boundary_pins]]
-  global_route -end_incremental
+  global_route -end_incremental {*}$::grt_options
 
   set rules [lift_clock_rules]
   lassign [eco_detailed_route $report 4] stale again

@@ -187,18 +187,18 @@ if {$grt_repair} {
     set_max_fanout $max_fanout [current_design]
   }
   repair_design -slew_margin 20 -cap_margin 10
-  global_route -start_incremental
+  global_route -start_incremental {*}$grt_options
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental {*}$grt_options
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
   set_dont_use [get_lib_cells */HB*]
-  global_route -start_incremental
+  global_route -start_incremental {*}$grt_options
   detailed_placement
-  global_route -end_incremental \
+  global_route -end_incremental {*}$grt_options \
     -congestion_report_file $build/reports/8_grt_congestion_repair.rpt
 }
 
@@ -219,10 +219,10 @@ if {[file exists flow/$level/balance.tcl]} {
   set grt_target [partition_target]
   set grt_plan [balance_plan $grt_target]
   if {[llength $grt_plan]} {
-    global_route -start_incremental
+    global_route -start_incremental {*}$grt_options
     balance_apply "global route" $grt_plan $grt_target
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental {*}$grt_options
     estimate_parasitics -global_routing
   }
   report_arrivals "balanced on global route"

@@ -160,7 +160,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 partitions_as_cells
-global_route -start_incremental
+global_route -start_incremental {*}$grt_options
 partitions_as_blocks
 
 # Places of every cell before the edit, fill aside
@@ -386,7 +386,7 @@ dict for {name net} $touched {
 }
 # Nets that would stop the detailed route on a pin (eco_route.tcl)
 set boundary_nets [clear_boundary_pins]
-global_route -end_incremental
+global_route -end_incremental {*}$grt_options
 
 # ----------------------------------------------------------------------
 # Counts
