@@ -5,12 +5,13 @@
 # The level's global-route options (grt_options, from its settings) go
 # with every incremental route. global_route sets -resistance_aware
 # afresh at each call, so an incremental route without it assigns its
-# nets' layers with no regard to their resistance. In trial T22d the
-# ECO's incremental route, without the options, put the 466 resized
-# drivers' nets of run T22's top mostly on M3, where the main route had
-# them on M5 to M7, and 75 nets read over the 320 ps slew limit once
-# extracted; with them, a global route of the same ECO (trial T22e) laid
-# those nets 85% on M6 and M7 and 4% on M3.
+# nets' layers with no regard to their resistance. In trial T22d, on
+# run T22's routed top, the ECO's incremental route without the options
+# laid the 466 resized drivers' nets 30% on M3 and 52% on M5 to M7 (the
+# main route: 21% and 66%), five of the slowest 49 to 75% on M3,
+# and 75 nets read over the 320 ps slew limit once extracted. The global
+# route of the same ECO gave 30% and 53% without the options and 4% on
+# M3 and 85% on M6 and M7 with them (trial T22e).
 if {![info exists grt_options]} {
   set grt_options {}
 }
