@@ -315,3 +315,53 @@ its access point. The comment is left as it stands until the next
 change to the flow, since any change to that file reruns every level's
 ECO stage.
 
+
+11 Trials T22d and T22e: the ECO route with the new step, and its layers
+------------------------------------------------------------------------
+
+Trial T22d ran the first ECO pass of commit 222a4ce in full on run
+T22's routed top, in a scratch build at five threads (beside run T24's
+partitions). Its edits were those of trial T22c (466 drivers resized,
+403 cells to SLVT and 99 to RVT, 868 cells placed, 3 nets split), and
+the new step routed again 119 nets whose wires ended on a pin and a
+cell line. The detailed route then ran in one try, with no stop on a
+pin, in seven passes (16,307, 796, 379, 24, 1, 1 and 0 violations),
+4,126 s in all, with a peak of 37.6 GB, and routed 1,810 nets again
+with no marker left. On its own estimate the pass read +22.2 ps of
+setup at SS and +6.5 ps of hold at FF. Run T22's own first ECO pass had
+stopped in each of four tries on such a pin (section 8).
+
+Its database, extracted in a session of its own (``extract.tcl``) and
+timed at SS on that extraction alone (scratch, two threads), still had
+75 nets with a load over the 320 ps slew limit (259 over 250 ps), worst
+561.9 ps at ``place6322/A``, where trial T22b, with the same drivers
+resized on run T22's wires, had left 9. The resized drivers' nets had
+been routed again on other layers:
+
+.. table:: Layers of the 466 resized drivers' nets (wire length)
+
+   ======  =================  ==================  ==================  ==================
+   Layer   Run T22's route    T22d, routed        T22e, plain         T22e, with options
+                                                  (global route)      (global route)
+   ======  =================  ==================  ==================  ==================
+   M2      4.4%               7.5%                7.9%                1.8%
+   M3      21.2%              30.4%               29.5%               3.7%
+   M4      8.9%               9.6%                9.5%                2.3%
+   M5      24.1%              20.0%               20.7%               7.5%
+   M6      18.7%              17.4%               17.4%               25.9%
+   M7      22.8%              15.1%               15.0%               58.8%
+   ======  =================  ==================  ==================  ==================
+
+Five of the slowest nets ran 49 to 75% on M3 (``net6577``, driver
+BUFx12f, 75% of 215 um on M3, 430.3 ps at ``u_bank1/req_wdata[8]``).
+The main global route is called with the top's options
+(``-resistance_aware -critical_nets_percentage 30``), but
+``global_route`` sets ``-resistance_aware`` afresh at each call, and
+the ECO's incremental route was called without them. Trial T22e ran the
+same ECO pass with the detailed route left out (a stub), at three
+threads, once as committed and once with the options on the incremental
+calls, and read the layers of the resized drivers' nets from the global
+route in memory (table). Without the options the global route matched
+T22d's routed wires; with them it laid 85% of those wires on M6 and M7.
+Commit 23eae55 passes the level's options to every incremental route.
+No routed run has it yet.

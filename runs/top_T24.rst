@@ -43,10 +43,38 @@ differ slightly from run T22's:
    ECO swaps to SLVT   31              16              16
    ==================  ==============  ==============  ==============
 
-2 Open
-------
+2 Top, to the global route
+--------------------------
 
-When this record was written the top had been placed and its tree
-built, and its global route was running. Every figure of the top, the
-sign-off runs, the ECO revision, the own checks and the hand-off are
-still to come.
+The partitions' views were written from these final databases, and the
+top was placed, its tree built and globally routed at ten threads. Its
+global route read -7.5 ps of setup at SS (TNS -49.8 ps) and +0.1 ps of
+hold at FF on its estimate. The balance round at its end added two delay
+buffers to a target of 625.5 ps (``u_bank1``'s and ``u_bank3``'s
+registers moved by 26.1 and 25.6 ps) and put the partitions' registers
+9.0 ps apart, against 34.6 ps before it:
+
+.. table:: Partitions' registers on run T24's global route, SS
+
+   ============  ==============  ==================
+   Partition     Before round    After round
+   ============  ==============  ==================
+   ``u_bank0``   617.8 ps        617.9 ps
+   ``u_bank1``   598.6 ps        624.7 ps
+   ``u_bank2``   625.5 ps        625.5 ps
+   ``u_bank3``   590.9 ps        616.5 ps
+   ``u_drain``   622.8 ps        622.8 ps
+   spread        34.6 ps         9.0 ps
+   top           660.2 ps        660.4 ps
+   ============  ==============  ==================
+
+3 Stopped
+---------
+
+The detailed route had run for about fifteen minutes when trial T22d
+(record top_T22, section 11) showed that the ECO's incremental route
+lays the resized drivers' nets on the resistive lower layers, and that
+the ECO of this commit would leave about 75 nets over the slew limit.
+The run was stopped by its own process group, and commit 23eae55 (the
+level's options on every incremental route) went into a clean run of
+its own, run T25. Run T24 has no figure from the detailed route on.
