@@ -41,14 +41,19 @@ the frozen tables and shows run T19's misses; its scan shift and
 four-state netlist runs and its LVS pass, and its DRC was stopped
 unfinished. It has not been laid out on run T21.
 Each open item stands in `signoff/pending` with its figure.
-Three later commits change the top's flow and are measured only by
-trials on run T22's databases (record `top_T22`): the global route ends
-with a balance round on its own wires (partitions' registers 9.8 ps
-apart against 33.4 ps, trial T22a), the ECO stage gives a slow net's
-weaker buffer or inverter driver BUFx12f or INVx13 (on T22's routed
-wires 9 nets over the slew limit against 71, trial T22b), and the ECO
-route tries up to twelve times. No routed run has them yet; run T23, a
-clean `make signoff` at commit 7591165, has been started.
+Later commits change the top's flow and are measured only by trials on
+run T22's databases and by the global routes of runs T22a and T24
+(records `top_T22`, `top_T24`): the global route ends with a balance
+round on its own wires (partitions' registers 9.0 ps apart against
+34.6 ps in run T24), the ECO stage gives a slow net's weaker buffer or
+inverter driver BUFx12f or INVx13, routes again the nets whose wires
+end on a pin and a global-route cell line (the cause of run T22's ECO
+route stops; trial T22d then routed in one try with no marker), and
+passes the top's resistance-aware options to its incremental routes
+(trial T22d without them left 75 nets over the slew limit; trial T22e
+with them laid the resized nets 85% on M6 and M7). No routed run has
+all of them yet; run T25, a clean `make signoff` at commit 8553135, has
+been started.
 
 **RTL freeze** is declared at commit 81ec356. One change followed, with
 its reason from a report: the transmit FIFO's write-pointer
@@ -172,15 +177,19 @@ in `signoff/pending`; the main items:
   nets over the aim, undecided at global route (record `top_T21`). On
   run T22's detailed route 63 of the 71 nets over the limit had a BUFx3
   driver, which the ECO's SLVT twin does not mend; the ECO stage now
-  resizes such drivers (commit 28bea51, trials T22b and T22c, record
-  `top_T22`), not yet through a routed run.
+  resizes such drivers (commit 28bea51, trials T22b and T22c). Routed
+  in trial T22d, that ECO pass still left 75 nets over the limit,
+  because its incremental route was called without the top's
+  resistance-aware options and laid the resized nets on M3 more than
+  the main route had; commit 23eae55 passes the options (trial T22e,
+  global route only, record `top_T22`), not yet through a routed run.
 - The partitions' registers stood 35.0 ps apart at run T21's global
   route against the 12.5 ps that the specification derives, and a
   balance by SLVT twins on the routed wires (trial, record `top_T18`)
   cost 18.8 ps of hold. A balance round on the global route's wires,
   routed incrementally (commit b1a013e), brought run T22's 33.4 ps to
-  9.8 ps at global route (trial T22a); the figure after detailed route
-  is not known. Repair at global route stays off for the top
+  9.8 ps at global route (trial T22a), and run T24's 34.6 ps to 9.0 ps;
+  the figure after detailed route is not known. Repair at global route stays off for the top
   except the long-wire step. The core reset path into the partitions
   is met by clocking its register 100 ps early.
 - Flat timing read `clk_core` setup 10.1 ps worse than sign-off
@@ -225,16 +234,18 @@ in `signoff/pending`; the main items:
   and R7. Its top routed with no violation and read -33.9 ps of setup
   at SS and 71 nets over the slew limit before the ECO; its first ECO
   pass stopped again on pins without access point in four tries, and
-  the run was stopped in its fifth in favour of run T23 (commit
-  7591165, the flow changes above), a clean `make signoff handoff` at
-  ten threads on an empty build folder (record `top_T23`). Its
-  partitions reached their final databases and GDS (bank as in run
-  T22; drain engine +15.6 ps of setup at SS and +3.0 ps of hold at FF
-  on the flow's extraction); the top had been placed and its tree
-  built, and its global route was running, when this was written.
+  the run was stopped in its fifth. Run T23 (commit 7591165) built both
+  partitions to GDS and the top to its tree and was stopped at its
+  global route when the cause of those stops was found (record
+  `top_T22`, section 10); run T24 (commit 222a4ce) was stopped at the
+  top's detailed route when trial T22d showed the ECO's layer fault
+  (records `top_T23`, `top_T24`). Run T25, a clean `make -k -j2 signoff
+  handoff THREADS=10` at commit 8553135 on an empty build folder, is
+  running (record `top_T25`); a clean run takes longer than a session.
 - The drain engine's layout does not repeat exactly at a fixed thread
   count: from the same netlist, runs T22 and T23 mirrored 7,805 and
   7,804 cells in its detailed placement, and their figures differ from
-  there on (global-route setup +4.7 and +6.0 ps). The bank repeats.
+  there on (global-route setup +4.7 and +6.0 ps); run T24's placement,
+  tree and route were byte for byte run T22's. The bank repeats.
 - The block totals about 173,000 synthesized cells against the 117,000
   planned; the first synthesis record in `runs/` gives the reasons.
