@@ -71,7 +71,7 @@ its ``clk_noc`` figures are in the records.
    T22c   top             ECO, no route    +22.2 (est)     0 (est)         +6.5 (est)  --        --   see record   top_T22.rst
    T23    every level     partitions, GDS  +7.4, +15.6     0               +1.8, +3.0  0         0    see record   top_T23.rst
    T22d   top             ECO pass 1       +22.2 (est)     0 (est)         +6.5 (est)  --        0    see record   top_T22.rst
-   T22e   top             ECO, no route    +22.2 (est)     0 (est)         +6.5 (est)  --        --   see record   top_T22.rst
+   T22e   top             ECO, no route    +22.2 (est)     0 (est)         -2.3 (est)  --        --   see record   top_T22.rst
    T24    every level     top GRT,         -7.5 (GRT)      -0.050 (GRT)    +0.1 (GRT)  0         --   see record   top_T24.rst
                           stopped
    T25    every level     running          see record      see record      see record  --        --   see record   top_T25.rst

@@ -363,5 +363,10 @@ threads, once as committed and once with the options on the incremental
 calls, and read the layers of the resized drivers' nets from the global
 route in memory (table). Without the options the global route matched
 T22d's routed wires; with them it laid 85% of those wires on M6 and M7.
+On the global route's estimate of every net (slow corner), 41 nets had
+a load over 320 ps and 156 over 250 ps without the options, and 1 and
+17 with them; setup read +22.2 ps at SS both times, and hold at FF
++6.5 ps without and -2.3 ps with them on the pass's estimate, which the
+second ECO pass reads again on extracted wires.
 Commit 23eae55 passes the level's options to every incremental route.
 No routed run has it yet.
