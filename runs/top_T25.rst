@@ -15,8 +15,25 @@ drivers' nets with resistance-aware layers (record top_T22, section
 comment and its build folder emptied. The record covers the run as far
 as it had gone when it was written.
 
-1 Open
+1 Partitions and the top to its global route
+--------------------------------------------
+
+Both partitions repeat run T24: the bank's ECO and final reports are
+the same, and the drain engine's placement is byte for byte run T24's
+(7,805 cells mirrored), its ECO routing the same 39 wire-end nets again
+(final setup +15.3 ps at SS, hold +1.6 ps at FF on the flow's
+extraction). The top was placed and its tree built, and its global
+route ended at 13:00 with no overflow, -8.1 ps of setup at SS (TNS
+-61.1 ps) and 0.0 ps of hold at FF on its estimate. Its balance round
+added two delay buffers to a target of 625.4 ps and put the partitions'
+registers 9.0 ps apart (616.4 to 625.4 ps at SS), against 34.6 ps
+before it.
+
+2 Open
 ------
 
-When this record was written the partitions were being routed. Every
-figure of the run is still to come.
+When this record was written the top's detailed route was running
+(started at 13:00). Its figures, both ECO passes, the final stage, GDS,
+every ``signoff run``, the ECO revision, the own checks and the
+hand-off are still to come; the session's stop ends the route, and make
+redoes it from the kept global route.
