@@ -30,9 +30,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The staging SRAM has a typical view only, so it carries twice the derate.
+# The staging SRAM has a typical view only, so its delays and its setup and
+# hold checks carry a 10% derate. The early check derate is above one
+# because it scales the hold check.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # ----------------------------------------------------------------------
 # Boundary electrical

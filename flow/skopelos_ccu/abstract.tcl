@@ -17,8 +17,9 @@ foreach name [list AO_LVT_$tag($corner)_nldm_211120.lib.gz INVBUF_LVT_$tag($corn
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
 }
 
-# The SRAMs have a typical view only. No port of a partition reaches
-# one without a register between, so the view's arcs do not depend on it.
+# The SRAMs have a typical view only, so a view's arcs that pass through
+# or end on one are estimates. The bank's req_valid and req_addr reach
+# the tag SRAM's ce_in and addr_in through one gate.
 foreach sram {fakeram_256x128 fakeram_32x46 fakeram7_64x256} {
   read_liberty $platform_dir/lib/NLDM/$sram.lib
 }
@@ -48,6 +49,32 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -global_routing
 }
+
+# SRAM checks
+# write_timing_model leaves out the constraints' check derates, so every
+# setup and hold check of an SRAM is assigned its value with the 10%
+# derate of the level's constraints.
+set sram_checks 0
+set srams [get_cells -quiet -hierarchical -filter {ref_name =~ fakeram*}]
+foreach sram $srams {
+  set clock [get_pins [get_full_name $sram]/clk]
+  foreach edge [get_timing_edges -from $clock] {
+    set role [$edge role]
+    if {$role ne "setup" && $role ne "hold"} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set value [tcl::mathfunc::max {*}[$edge arc_delay_strings $arc 0 6]]
+      set data [expr {[$arc to_edge] eq "^" ? "-rise" : "-fall"}]
+      set_assigned_check -$role $data -from $clock -to [$edge to_pin] [expr {1.10 * $value}]
+      incr sram_checks
+    }
+  }
+}
+if {[llength $srams] && $sram_checks == 0} {
+  error "no setup or hold check found on [llength $srams] SRAMs"
+}
+puts "SRAM checks derated: $sram_checks on [llength $srams] SRAMs"
 
 set view $views_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view

@@ -41,12 +41,16 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAMs have a typical view only, so they carry twice the derate.
+# The SRAMs have a typical view only, so their delays and their setup
+# and hold checks carry a 10% derate. The early check derate is above
+# one because it scales the hold check.
 # They are seen here only when the partitions are timed flat.
 set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_32x46 */fakeram7_64x256}]
 if {[llength $srams]} {
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late  -cell_delay 1.10 $srams
+  set_timing_derate -late  -cell_check 1.10 $srams
+  set_timing_derate -early -cell_check 1.10 $srams
 }
 
 # A partition's view gives each output one arc, from its slowest path,
