@@ -152,8 +152,8 @@ changes no word. A store that misses takes a line in its bank without
 fetching it.
 
 A store is answered once it has been performed in its bank. A load of
-any core that is accepted after that response returns the stored words,
-unless a later store has changed them.
+any core that is accepted in or after the cycle of that response returns
+the stored words, unless a later store has changed them.
 
 3.3 Responses
 -------------
@@ -169,7 +169,8 @@ keeps the ids of its outstanding requests distinct.
 
 The responses of one core follow the rules below. Any other two responses
 of a core may come in either order, because banks answer independently
-and, within a bank, a hit can pass a miss to another set.
+and, within a bank, a hit can pass a miss to another set while no request
+to the miss's set and no second miss is ahead of it.
 
 * Two requests to one set of one bank (equal address bits [12:6]) are
   answered in acceptance order.
@@ -201,8 +202,8 @@ A load hits when its line is in the cache and either the line is valid or
 all four words of its row are dirty. The load hit meets the requirements'
 limit of seven cycles with one cycle to spare.
 
-A bank performs one request per cycle. A stream of stores to one bank
-runs at one request every two cycles when the stores are partial and at
+A bank performs one request per cycle. A steady stream of store hits to
+one bank runs at one request every two cycles when the stores are partial and at
 two every three cycles when all four words are enabled.
 
 3.5 Fences
@@ -350,7 +351,9 @@ A load that misses sends a fill request for its line, with its bank in
 next fill request only after both flits of the previous fill have arrived.
 A fill request follows all writes of its line that its bank produced
 before it and is sent only after all of them have been acknowledged, so
-the fill reads the L2 after those writes.
+the fill reads the L2 after those writes. The drain engine decides writes
+and fill requests in one order, so a fill request also waits behind an
+earlier write that the tracker or a half-line hold refuses.
 
 The L2 must answer a fill request with two fill flits, half 0 first. Flits
 of fills for different banks may interleave. A fill flit is dropped, with
@@ -452,8 +455,10 @@ of the outstanding writes plus its own come to at most L, or when no
 write is outstanding. Because a write is always issued when none is
 outstanding, no limit can stop the drain. A write of more than L words
 waits until every earlier write has been acknowledged and then goes out
-alone, so a limit of 0 sends one write at a time. Fill requests carry no
-words and are not held by the limit.
+alone, so a limit of 0 sends one write at a time. The limit never refuses
+a fill request, but items are decided in one order, so a fill request
+waits behind an earlier write that the limit, the tracker or a half-line
+hold refuses.
 
 An acknowledgment reaches ``noc_rx`` before it has crossed, so the rule
 also holds at the ports. When a write is at ``noc_tx_valid``, the words
@@ -546,13 +551,14 @@ must accept both.
                                                    them, and each load returns the row as left by the stores
                                                    performed before it
    stores of two cores to one word                 the value of the store performed last stays. A store answered
-                                                   before the other is accepted is performed first, and otherwise
-                                                   the order is free
+                                                   in or before the cycle in which the other is accepted is
+                                                   performed first, and otherwise the order is free
    requests of several cores to one bank in one    taken one per cycle, in round-robin order over the cores
    cycle
-   request to the set of an outstanding miss       waits until the miss has been answered, while requests to other
-                                                   sets of the bank continue
-   two misses in one bank                          the second waits until the first has been answered
+   request to the set of an outstanding miss       waits until the miss has been answered, and every later request
+                                                   to the bank waits behind it
+   two misses in one bank                          the second waits until the first has been answered, and every
+                                                   later request to the bank waits behind it
    replacement of a line with dirty words          the dirty words are sent as writes, and a fill request for the
                                                    new line follows them on ``noc_tx``
    fill request for a line with writes             sent after all writes of the line from its bank have been  
