@@ -325,12 +325,13 @@ are derived in the specification, section 7.3.
 
 The CCU sends writes for releases and for dirty lines that it evicts. A
 write carries half a line, with at least one word in its mask.
-``noc_tx_id`` names a tracker entry, which stays in use until the write is
-acknowledged. The drain engine has 16 tracker entries, numbered 0 to 15.
-The number is set by its parameter ``TRACKER_ENTRIES``, and every figure
-of 16 in this section follows it. The L2 acknowledges each write once,
-with the write's tracker entry in ``noc_rx_id``, and may acknowledge
-writes in any order.
+``noc_tx_id`` names a tracker entry. The entry is in use from the cycle
+in which its write is at ``noc_tx`` until the first acknowledgment that
+names it is at ``noc_rx``, in that cycle or later. The drain engine has 16
+tracker entries, numbered 0 to 15. The number is set by its parameter
+``TRACKER_ENTRIES``, and every figure of 16 in this section follows it.
+The L2 acknowledges a write with the write's tracker entry in
+``noc_rx_id``, and may acknowledge writes in any order.
 
 The CCU keeps the following rules for writes.
 
@@ -341,7 +342,13 @@ The CCU keeps the following rules for writes.
   arrived.
 
 An acknowledgment that names an entry not in use, or an entry of 16 or
-above, is dropped, and its credit is returned.
+above, is dropped. A dropped acknowledgment changes no state of the CCU,
+and its credit reaches ``noc_rx_credit`` two cycles after it at the
+earliest (section 4.2). A second acknowledgment of one write is therefore
+dropped as long as no new write has taken its entry. The router must not
+send an acknowledgment again once a new write with the same entry has
+been at ``noc_tx``, because the CCU cannot tell it from the new write's
+own acknowledgment.
 
 4.4 Fill requests and fills
 ---------------------------
@@ -356,9 +363,15 @@ and fill requests in one order, so a fill request also waits behind an
 earlier write that the tracker or a half-line hold refuses.
 
 The L2 must answer a fill request with two fill flits, half 0 first. Flits
-of fills for different banks may interleave. A fill flit is dropped, with
-its credit returned, when its bank has no fill outstanding for the line of
-its address, or already holds that half.
+of fills for different banks may interleave. A bank's fill is outstanding
+for each half from the cycle in which its fill request is at ``noc_tx``
+until the first fill flit of that half of the line is at ``noc_rx``, in
+that cycle or later. A fill flit is dropped when its bank has no fill
+outstanding for the line and half of its address, as an acknowledgment
+is in section 4.3. This covers a flit that arrives before its request is
+at ``noc_tx`` and a second flit of one half. The router must not send a
+fill flit again once its bank's next fill request for the same line has
+been at ``noc_tx``.
 
 The fill answers the waiting load and installs the line. Every word that
 is dirty in the line when the fill arrives keeps its cached value, and so
@@ -589,9 +602,12 @@ must accept both.
    cycle                                           their order is free
    a bank response and a fence response at one     cannot meet, because a fence is handed over only when its core
    core                                            has nothing outstanding
-   two acknowledgments of one write                the second finds its entry free and is dropped
+   two acknowledgments of one write                the second is dropped, because its entry is not in use unless a
+                                                   new write has taken it, which the router must not allow
+                                                   (section 4.3)
    acknowledgment of an entry not in use           dropped
-   fill flit that matches no outstanding fill      dropped
+   fill flit that matches no outstanding fill      dropped, also when it arrives before its fill request is at
+                                                   ``noc_tx``
    configuration packet during a core reset        kept and applied after the reset (section 7.4)
    release after a core reset, with writes from    not started until every answer to a request from before the
    before the reset unacknowledged                 reset has arrived, and then served as usual
@@ -685,7 +701,10 @@ as sent before the reset.
 
 The CCU discards the acknowledgments and fill flits that answer requests
 sent before the reset, and returns their credits. It sends no flit and
-starts no release until all of those answers have arrived. A release
+starts no release until all of those answers have arrived. An
+acknowledgment or fill flit that matches no request in use or
+outstanding (sections 4.3 and 4.4) is dropped and does not count as one
+of them. A release
 handed over in the meantime waits, with the later requests of its core
 behind it. An answer that the L2 never sends
 keeps the CCU from sending and from answering releases, and only a link

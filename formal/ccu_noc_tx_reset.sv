@@ -87,9 +87,7 @@ module ccu_noc_tx_reset (
     .noc_tx_addr      (),
     .noc_tx_mask      (),
     .noc_tx_data      (),
-    .noc_tx_credit,
-    .sent_write       (),
-    .sent_fill        ()
+    .noc_tx_credit
   );
 
   // ====================================================================

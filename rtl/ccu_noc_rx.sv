@@ -16,8 +16,10 @@ module ccu_noc_rx (
   input  logic [255:0] noc_rx_data,
   output logic         noc_rx_credit,
 
-  input  logic         sent_write,
-  input  logic         sent_fill,
+  input  logic         noc_tx_valid,
+  input  logic [1:0]   noc_tx_kind,
+  input  logic [5:0]   noc_tx_id,
+  input  logic [30:0]  noc_tx_addr,
   output logic         send_hold,
 
   input  logic         clk_core,
@@ -39,6 +41,9 @@ module ccu_noc_rx (
   localparam logic [1:0] KIND_ACK    = 2'd0;
   localparam logic [1:0] KIND_FILL   = 2'd1;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
+
+  localparam logic [1:0] KIND_WRITE        = 2'd0;
+  localparam logic [1:0] KIND_FILL_REQUEST = 2'd1;
 
   typedef struct packed {
     logic         config_packet;
@@ -98,29 +103,76 @@ module ccu_noc_rx (
     rx_data <= noc_rx_data;
   end
 
-  // Answer count and discarding
-  logic       discarding;
-  logic [6:0] expected;
-  logic [6:0] expected_next;
-  logic       answer_in;
-  logic       take_answers;
+  // Requests waiting for answers
+  // A request is due from its cycle at noc_tx until its answer is sorted.
+  // Each answer is checked against the requests due, so that a repeat or
+  // an answer that matches no request is dropped.
+  logic        sent_write;
+  logic        sent_fill;
+  logic [15:0] entry_due;
+  logic [15:0] entry_due_next;
+  logic [1:0]  half_due [4];
+  logic [1:0]  half_due_next [4];
+  logic [29:0] fill_line [4];
+  logic        ack_match;
+  logic        fill_match;
+  logic        ack_answer;
+  logic        fill_answer;
+  logic        answers_due;
 
-  assign answer_in     = rx_valid & ((rx_kind == KIND_ACK) | (rx_kind == KIND_FILL));
-  assign expected_next = expected
-                         + {6'd0, sent_write}
-                         + {5'd0, sent_fill, 1'b0}
-                         - {6'd0, answer_in & (expected != 7'd0)};
-  assign take_answers  = core_up & ~discarding;
-  assign send_hold     = discarding;
+  assign sent_write  = noc_tx_valid & (noc_tx_kind == KIND_WRITE);
+  assign sent_fill   = noc_tx_valid & (noc_tx_kind == KIND_FILL_REQUEST);
+  assign ack_match   = (rx_id[5:4] == 2'd0) & entry_due[rx_id[3:0]];
+  assign fill_match  = half_due[rx_id[1:0]][rx_addr[0]] & (fill_line[rx_id[1:0]] == rx_addr[30:1]);
+  assign ack_answer  = rx_valid & (rx_kind == KIND_ACK) & ack_match;
+  assign fill_answer = rx_valid & (rx_kind == KIND_FILL) & fill_match;
+
+  always_comb begin
+    entry_due_next = entry_due;
+    if (ack_answer)
+      entry_due_next[rx_id[3:0]] = 1'b0;
+    if (sent_write)
+      entry_due_next[noc_tx_id[3:0]] = 1'b1;
+
+    answers_due = |entry_due_next;
+    for (int bank = 0; bank < 4; bank++) begin
+      half_due_next[bank] = half_due[bank];
+      if (fill_answer && rx_id[1:0] == 2'(bank))
+        half_due_next[bank][rx_addr[0]] = 1'b0;
+      if (sent_fill && noc_tx_id[1:0] == 2'(bank))
+        half_due_next[bank] = 2'b11;
+      answers_due = answers_due | (|half_due_next[bank]);
+    end
+  end
 
   always_ff @(posedge clk_noc) begin
     if (!noc_rst_n) begin
-      expected   <= 7'd0;
-      discarding <= 1'b0;
+      entry_due <= '0;
+      half_due  <= '{default: '0};
     end else begin
-      expected   <= expected_next;
-      discarding <= (discarding | link_flush) & (expected_next != 7'd0);
+      entry_due <= entry_due_next;
+      half_due  <= half_due_next;
     end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    for (int bank = 0; bank < 4; bank++)
+      if (sent_fill && noc_tx_id[1:0] == 2'(bank))
+        fill_line[bank] <= noc_tx_addr[30:1];
+  end
+
+  // Discarding after a core reset
+  logic discarding;
+  logic take_answers;
+
+  assign take_answers = core_up & ~discarding;
+  assign send_hold    = discarding;
+
+  always_ff @(posedge clk_noc) begin
+    if (!noc_rst_n)
+      discarding <= 1'b0;
+    else
+      discarding <= (discarding | link_flush) & answers_due;
   end
 
   // Sorting
@@ -128,8 +180,8 @@ module ccu_noc_rx (
   logic fill_write;
   logic dropped;
 
-  assign ack_write  = rx_valid & (rx_kind == KIND_ACK) & take_answers;
-  assign fill_write = rx_valid & (((rx_kind == KIND_FILL) & take_answers) | (rx_kind == KIND_CONFIG));
+  assign ack_write  = ack_answer & take_answers;
+  assign fill_write = (fill_answer & take_answers) | (rx_valid & (rx_kind == KIND_CONFIG));
   assign dropped    = rx_valid & ~ack_write & ~fill_write;
 
   // Acknowledgment FIFO writes

@@ -26,10 +26,7 @@ module ccu_noc_tx (
   output logic [30:0]  noc_tx_addr,
   output logic [7:0]   noc_tx_mask,
   output logic [255:0] noc_tx_data,
-  input  logic         noc_tx_credit,
-
-  output logic         sent_write,
-  output logic         sent_fill
+  input  logic         noc_tx_credit
 );
 
   typedef struct packed {
@@ -221,8 +218,5 @@ module ccu_noc_tx (
         noc_tx_kind <= oldest.kind;
     end
   end
-
-  assign sent_write = send & (oldest.kind == 2'd0);
-  assign sent_fill  = send & (oldest.kind == 2'd1);
 
 endmodule

@@ -334,8 +334,6 @@ module skopelos_ccu (
   logic         ack_valid;
   logic [5:0]   ack_id;
   logic         send_hold;
-  logic         sent_write;
-  logic         sent_fill;
   logic         entry_valid;
   logic         entry_config;
   logic [5:0]   entry_id;
@@ -364,9 +362,7 @@ module skopelos_ccu (
     .noc_tx_addr      (noc_tx_addr),
     .noc_tx_mask      (noc_tx_mask),
     .noc_tx_data      (noc_tx_data),
-    .noc_tx_credit    (noc_tx_credit),
-    .sent_write       (sent_write),
-    .sent_fill        (sent_fill)
+    .noc_tx_credit    (noc_tx_credit)
   );
 
   ccu_noc_rx u_noc_rx (
@@ -381,8 +377,10 @@ module skopelos_ccu (
     .noc_rx_addr     (noc_rx_addr),
     .noc_rx_data     (noc_rx_data),
     .noc_rx_credit   (noc_rx_credit),
-    .sent_write      (sent_write),
-    .sent_fill       (sent_fill),
+    .noc_tx_valid    (noc_tx_valid),
+    .noc_tx_kind     (noc_tx_kind),
+    .noc_tx_id       (noc_tx_id),
+    .noc_tx_addr     (noc_tx_addr),
     .send_hold       (send_hold),
     .clk_core        (clk_core),
     .core_rst_n      (core_reset_n),

@@ -453,6 +453,8 @@ module ccu_ref_tb;
   int unsigned     delay_span;
   int unsigned     config_rate;
   int unsigned     stray_rate;
+  logic [5:0]      last_ack_id = '0;
+  logic [30:0]     last_fill_line [4] = '{default: '0};
 
   longint unsigned flits_write = 0;
   longint unsigned flits_fill = 0;
@@ -523,6 +525,7 @@ module ccu_ref_tb;
       push_answer(due, RX_ACK, flit.id, '0, '0);
     end else if (flit.kind == TX_FILL) begin
       flits_fill++;
+      last_fill_line[flit.id[1:0]] = flit.addr;
       push_answer(due, RX_FILL, flit.id, {flit.addr[30:1], 1'b0},
                   l2_half({flit.addr[30:1], 1'b0}));
       push_answer(due + 64'(noc_draw(3)), RX_FILL, flit.id, {flit.addr[30:1], 1'b1},
@@ -550,10 +553,16 @@ module ccu_ref_tb;
     end else if (pick == 5) begin
       push_answer(noc_cycle + 1, RX_CONFIG, 6'(8 + int'(value[15:10]) % 56), '0, data);
     end else if (pick == 6) begin
+      // a repeat of one half of a bank's latest fill, or a fill for no line
       if (value[60])
         push_answer(noc_cycle + 1, RX_NONE, value[21:16], value[52:22], data);
+      else if (value[61])
+        push_answer(noc_cycle + 1, RX_FILL, value[21:16],
+                    {last_fill_line[value[17:16]][30:1], value[22]}, data);
       else
         push_answer(noc_cycle + 1, RX_FILL, value[21:16], value[52:22], data);
+    end else if (value[62]) begin
+      push_answer(noc_cycle + 1, RX_ACK, last_ack_id, '0, '0);
     end else begin
       push_answer(noc_cycle + 1, RX_ACK, 6'(48 + value[19:16]), '0, '0);
     end
@@ -652,8 +661,10 @@ module ccu_ref_tb;
         noc_rx_addr  <= item.addr;
         noc_rx_data  <= item.data;
         rx_credits--;
-        if (item.kind == RX_ACK)
+        if (item.kind == RX_ACK) begin
           sent_acks++;
+          last_ack_id = item.id;
+        end
         else if (item.kind == RX_FILL)
           sent_fills++;
         else

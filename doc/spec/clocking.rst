@@ -11,7 +11,7 @@ other, and two modes, given in the interface document, section 2.2.
 ``clk_core`` clocks the partitions and every unit of section 6, and the
 write side of the transmit FIFO and the read sides of both receive FIFOs.
 ``clk_noc`` clocks the NoC registers, the router credit counter, the
-answer count, the receive credit return, the read side of the transmit
+requests due for answers, the receive credit return, the read side of the transmit
 FIFO and the write sides of both receive FIFOs. Each FIFO's storage is
 clocked by its write side.
 
@@ -108,7 +108,7 @@ document, section 7.1, and the domains that it resets below.
    ================  ====================================================  ===================================
    ``rst_noc_n``     both domains: the whole unit and the router port      nothing
    ``rst_core_n``    the ``clk_core`` domain: banks, drain engine, port    the ``clk_noc`` link logic, its
-                     units, crossbar, fence unit, receive unit, region     credit counters and answer count,
+                     units, crossbar, fence unit, receive unit, region     credit counters and requests due,
                      table, the transmit FIFO's write side                 the receive FIFOs' pointers
    ================  ====================================================  ===================================
 

@@ -36,15 +36,26 @@ In the next ``clk_noc`` cycle it is sorted by kind as below.
    ====  ====================  ==============================================
    Kind  Message               Destination
    ====  ====================  ==============================================
-   0     write acknowledgment  acknowledgment FIFO, 16 entries of ``id``
-   1     fill flit             fill and configuration FIFO, 16 entries
+   0     write acknowledgment  acknowledgment FIFO, 16 entries of ``id``, when
+                               its tracker entry is due, and dropped otherwise
+   1     fill flit             fill and configuration FIFO, 16 entries, when
+                               its bank's half is due for its line, and
+                               dropped otherwise
    2     configuration         fill and configuration FIFO
    3     none                  dropped, its credit returned
    ====  ====================  ==============================================
 
-Acknowledgments and fill flits are dropped instead, with their credits
-returned, while the link discards answers (section 7.5). Configuration
-packets are never dropped at the link.
+The ``clk_noc`` side keeps the requests that are due, from the flit at
+the NoC output register. A write makes its tracker entry due, and a fill
+request makes both halves of its bank due and loads the bank's line
+address. The requests at the output register in a cycle are due for the
+answer sorted in the next cycle, which reached ``noc_rx`` in the same
+cycle as they reached ``noc_tx``. An answer that is sorted clears what it
+matches, so a repeated answer finds nothing due and is dropped. A flit
+that is dropped has its credit returned and changes nothing else. A
+matching acknowledgment or fill flit is also dropped, after it has
+cleared its match, while the link discards answers (section 7.5).
+Configuration packets are never dropped at the link.
 
 The ``clk_core`` side reads each FIFO at one entry per cycle. An
 acknowledgment read at the end of a cycle is at ``u_drain``, with
@@ -134,12 +145,12 @@ during a core reset alone in section 7.4 of that document. This section
 describes how the CCU keeps those rules.
 
 A core reset alone leaves the ``clk_noc`` link logic and the pointers of
-all three FIFOs running. The ``clk_noc`` side counts the answers that it
-still expects, adding one for each write sent and two for each fill
-request sent, and taking one for each acknowledgment or fill flit
-received, never below zero. When it sees the ``clk_core`` domain enter
-reset (section 8.4) with the count above zero, it starts to discard, and
-it discards until the count reaches zero. It also drops every answer while
+all three FIFOs running. The answers that the link still expects are the
+tracker entries and fill halves that are due (section 7.2). Only an
+answer that matches one of them clears it, so a stray or repeated answer
+does not shorten the wait. When the ``clk_noc`` side sees the
+``clk_core`` domain enter reset (section 8.4) with an answer due, it
+starts to discard, and it discards until none is due. It also drops every answer while
 it sees the ``clk_core`` domain in reset. While it discards or sees the
 domain in reset it sends nothing, and flits that ``u_drain`` writes after
 the reset wait in the transmit FIFO.

@@ -253,11 +253,11 @@ versions stopped only on errors in the model itself.
 
 The plan left the points below open. The models use the choices given.
 
-* Either reset counts the answers still due for requests already in the
+* Either reset keeps the answers still due for requests already in the
   NoC, and nothing new reaches the L2 until they have arrived. After a
-  core reset the ``clk_noc`` side keeps the count (section 7.5) and holds
-  releases until it reaches zero. After a link reset the router keeps the
-  count, and the writes among those requests are performed before
+  core reset the ``clk_noc`` side keeps the requests due (section 7.5) and
+  holds releases until none is due. After a link reset the router keeps the
+  answers due, and the writes among those requests are performed before
   ``rst_noc_n`` rises, so no release is held.
 * A fill request takes a credit but no tracker entry and no words. It is
   held while any tracker entry holds either half of its line.

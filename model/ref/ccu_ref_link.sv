@@ -133,7 +133,9 @@ module ccu_ref_link (
   logic [3:0]  tx_rptr_gray;
   logic        credit_in_q;
   int unsigned router_credits;
-  int unsigned answers;
+  logic        entry_due [16];
+  logic [1:0]  half_due [4];
+  logic [29:0] fill_line [4];
   logic        discarding;
   logic        out_valid;
   tx_entry_t   out_entry;
@@ -283,7 +285,8 @@ module ccu_ref_link (
     logic        step_two;
     logic        send;
     logic        drop;
-    int unsigned answers_next;
+    logic        answer;
+    logic        answers_due;
     int unsigned due_next;
     logic [4:0]  ack_read;
     logic [4:0]  fill_read;
@@ -302,7 +305,6 @@ module ccu_ref_link (
       tx_rptr_gray      <= '0;
       credit_in_q       <= 1'b0;
       router_credits    <= 8;
-      answers           <= 0;
       discarding        <= 1'b0;
       out_valid         <= 1'b0;
       rx_valid_q        <= 1'b0;
@@ -322,7 +324,10 @@ module ccu_ref_link (
       for (int slot = 0; slot < 16; slot++) begin
         ack_marked[slot]  <= 1'b0;
         fill_marked[slot] <= 1'b0;
+        entry_due[slot]   <= 1'b0;
       end
+      for (int bank = 0; bank < 4; bank++)
+        half_due[bank] <= 2'b00;
     end else begin
       sees_reset = !core_up_sync[1];
       step_two   = sees_reset && !saw_core_reset;
@@ -363,10 +368,6 @@ module ccu_ref_link (
       credit_in_q    <= noc_tx_credit;
       router_credits <= router_credits + (credit_in_q ? 1 : 0) - (send ? 1 : 0);
 
-      answers_next = answers;
-      if (send)
-        answers_next = answers_next + (tx_store[tx_rptr[2:0]].kind == 2'd0 ? 1 : 2);
-
       // ----------------------------------------------------------------
       // Receive and sort
       // ----------------------------------------------------------------
@@ -384,11 +385,23 @@ module ccu_ref_link (
           if (fill_store[slot].kind != 2'd2)
             fill_marked[slot] <= 1'b1;
         end
+      // An answer counts only while the request that it answers is due,
+      // from the request's cycle at noc_tx until its first answer.
       drop           = 1'b0;
       if (rx_valid_q) begin
-        if (rx_q.kind == 2'd0 || rx_q.kind == 2'd1) begin
-          if (answers_next != 0)
-            answers_next = answers_next - 1;
+        answer = 1'b0;
+        if (rx_q.kind == 2'd0 && rx_q.id < 16 && entry_due[rx_q.id[3:0]]) begin
+          answer = 1'b1;
+          entry_due[rx_q.id[3:0]] <= 1'b0;
+        end
+        if (rx_q.kind == 2'd1 && half_due[rx_q.id[1:0]][rx_q.addr[0]]
+            && fill_line[rx_q.id[1:0]] == rx_q.addr[30:1]) begin
+          answer = 1'b1;
+          half_due[rx_q.id[1:0]][rx_q.addr[0]] <= 1'b0;
+        end
+        if ((rx_q.kind == 2'd0 || rx_q.kind == 2'd1) && !answer) begin
+          drop = 1'b1;
+        end else if (rx_q.kind == 2'd0 || rx_q.kind == 2'd1) begin
           if (discarding || sees_reset) begin
             drop = 1'b1;
           end else if (rx_q.kind == 2'd0) begin
@@ -413,10 +426,29 @@ module ccu_ref_link (
       fill_wptr      <= fill_wptr_next;
       fill_wptr_gray <= to_gray(fill_wptr_next);
 
-      answers <= answers_next;
+      // Requests at noc_tx in this cycle
+      if (out_valid && out_entry.kind == 2'd0)
+        entry_due[out_entry.id[3:0]] <= 1'b1;
+      if (out_valid && out_entry.kind == 2'd1) begin
+        half_due[out_entry.id[1:0]]  <= 2'b11;
+        fill_line[out_entry.id[1:0]] <= out_entry.addr[30:1];
+      end
+
+      // Answers still due after this cycle
+      answers_due = 1'b0;
+      for (int slot = 0; slot < 16; slot++)
+        if (entry_due[slot] && !(rx_valid_q && answer && rx_q.kind == 2'd0 && rx_q.id[3:0] == 4'(slot)))
+          answers_due = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++)
+          if (half_due[bank][half] && !(rx_valid_q && answer && rx_q.kind == 2'd1
+                                        && rx_q.id[1:0] == 2'(bank) && rx_q.addr[0] == 1'(half)))
+            answers_due = 1'b1;
+      if (out_valid && (out_entry.kind == 2'd0 || out_entry.kind == 2'd1))
+        answers_due = 1'b1;
       if (step_two)
-        discarding <= answers_next != 0;
-      else if (answers_next == 0)
+        discarding <= answers_due;
+      else if (!answers_due)
         discarding <= 1'b0;
 
       // ----------------------------------------------------------------
