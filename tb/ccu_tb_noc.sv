@@ -227,9 +227,22 @@ module ccu_tb_noc (
     return data;
   endfunction
 
+  function automatic bit stays_held(noc_flit flit);
+    if (flit.kind == RX_FILL)
+      return hold_fills;
+    if (flit.kind != RX_ACK)
+      return 1'b0;
+    for (int index = 0; index < freed_entries.size(); index++)
+      if (freed_entries[index] == int'(flit.id)) begin
+        freed_entries.delete(index);
+        return 1'b0;
+      end
+    return hold_acks || (flit.id < TRACKER_ENTRIES && held_entries[flit.id]);
+  endfunction
+
   function automatic void send_answer(noc_flit flit, realtime extra);
     flit.due = $realtime + extra + pick(answer_latency_min, answer_latency_max);
-    if ((flit.kind == RX_ACK && hold_acks) || (flit.kind == RX_FILL && hold_fills))
+    if (stays_held(flit))
       held.push_back(flit);
     else
       schedule(flit);
@@ -262,7 +275,7 @@ module ccu_tb_noc (
   function automatic void release_held();
     noc_flit keep[$];
     foreach (held[index]) begin
-      if ((held[index].kind == RX_ACK && hold_acks) || (held[index].kind == RX_FILL && hold_fills)) begin
+      if (stays_held(held[index])) begin
         keep.push_back(held[index]);
       end else begin
         // Fill halves keep their order: half 1 one step behind half 0
@@ -310,6 +323,18 @@ module ccu_tb_noc (
     if (flit.kind == RX_ACK) begin
       noc_flit write;
       acks_sent++;
+      if (double_acks) begin
+        noc_flit copy;
+        copy          = new;
+        copy.kind     = RX_ACK;
+        copy.id       = flit.id;
+        copy.address  = flit.address;
+        copy.mask     = '0;
+        copy.data     = '0;
+        copy.answer   = 1'b0;
+        copy.injected = 1'b1;
+        rx_queue.push_front(copy);
+      end
       if (write_open.exists(int'(flit.id))) begin
         write = write_open[int'(flit.id)];
         for (int word = 0; word < 8; word++)

@@ -663,6 +663,14 @@ package ccu_tb_pkg;
   bit      hold_forward;
   int      link_wake_cycles;
 
+  // Acknowledgments held by tracker entry. An entry in freed_entries lets
+  // its next held acknowledgment go whatever the holds, once.
+  bit      held_entries [TRACKER_ENTRIES];
+  int      freed_entries[$];
+
+  // Each acknowledgment followed by a copy in the next cycle
+  bit      double_acks;
+
   flit_queue injections;
 
   // Statistics
@@ -770,6 +778,10 @@ package ccu_tb_pkg;
     forward_stall_percent = 0;
     hold_acks             = 1'b0;
     hold_fills            = 1'b0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      held_entries[entry] = 1'b0;
+    freed_entries.delete();
+    double_acks           = 1'b0;
     hold_forward          = 1'b0;
     link_wake_cycles      = 0;
     writes_seen           = 0;
