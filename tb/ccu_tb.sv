@@ -271,6 +271,12 @@ module ccu_tb;
     .req_ready     ({core3_req_ready, core2_req_ready, core1_req_ready, core0_req_ready}),
     .rsp_valid     ({core3_rsp_valid, core2_rsp_valid, core1_rsp_valid, core0_rsp_valid}),
     .noc_tx_valid  (noc_tx_valid),
+    .noc_tx_kind   (noc_tx_kind),
+    .noc_tx_id     (noc_tx_id),
+    .noc_tx_addr   (noc_tx_addr),
+    .noc_rx_valid  (noc_rx_valid),
+    .noc_rx_kind   (noc_rx_kind),
+    .noc_rx_id     (noc_rx_id),
     .noc_rx_credit (noc_rx_credit),
     .core_outputs  (core_outputs),
     .all_outputs   (all_outputs)

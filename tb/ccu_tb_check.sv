@@ -1,5 +1,5 @@
 // ======================================================================
-// ccu_tb_check.sv          Port rules during and after reset
+// ccu_tb_check.sv          Port rules of resets and tracker entries
 // ======================================================================
 
 module ccu_tb_check #(
@@ -12,6 +12,12 @@ module ccu_tb_check #(
   input  logic [3:0]             req_ready,
   input  logic [3:0]             rsp_valid,
   input  logic                   noc_tx_valid,
+  input  logic [1:0]             noc_tx_kind,
+  input  logic [5:0]             noc_tx_id,
+  input  logic [30:0]            noc_tx_addr,
+  input  logic                   noc_rx_valid,
+  input  logic [1:0]             noc_rx_kind,
+  input  logic [5:0]             noc_rx_id,
   input  logic                   noc_rx_credit,
   input  logic [OUTPUT_BITS-1:0] core_outputs,
   input  logic [OUTPUT_BITS-1:0] all_outputs
@@ -148,6 +154,45 @@ module ccu_tb_check #(
     if (noc_high >= KNOWN_AFTER && core_high >= KNOWN_AFTER)
       assert (!$isunknown(all_outputs))
         else fail($sformatf("output unknown after reset: %h", all_outputs));
+  end
+
+  // ====================================================================
+  // Tracker entries at the ports
+  // ====================================================================
+
+  // An entry is in use from its write at noc_tx to the next acknowledgment
+  // of it at noc_rx, whoever sent that acknowledgment. An acknowledgment
+  // in the cycle of a reuse answers the earlier write. A link reset ends
+  // every use, because the router discards the answers still due.
+  bit          entry_busy    [TRACKER_ENTRIES];
+  logic [30:0] entry_address [TRACKER_ENTRIES];
+  realtime     entry_sent_at [TRACKER_ENTRIES];
+
+  initial
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      entry_busy[entry] = 1'b0;
+
+  always @(posedge clk_noc) begin
+    bit reused;
+    reused = 1'b0;
+    if (!rst_noc_n) begin
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+        entry_busy[entry] = 1'b0;
+    end else if (started) begin
+      if (noc_tx_valid && noc_tx_kind == 2'd0 && noc_tx_id < TRACKER_ENTRIES) begin
+        if (entry_busy[noc_tx_id]) begin
+          reused = 1'b1;
+          fail($sformatf("write of %08h at noc_tx reuses tracker entry %0d, whose write of %08h sent at %0.3f ns is unacknowledged",
+                         noc_tx_addr, noc_tx_id, entry_address[noc_tx_id], entry_sent_at[noc_tx_id]));
+        end
+        entry_busy[noc_tx_id]    = 1'b1;
+        entry_address[noc_tx_id] = noc_tx_addr;
+        entry_sent_at[noc_tx_id] = $realtime;
+      end
+      if (noc_rx_valid && noc_rx_kind == 2'd0 && noc_rx_id < TRACKER_ENTRIES)
+        if (!(reused && noc_rx_id == noc_tx_id))
+          entry_busy[noc_rx_id] = 1'b0;
+    end
   end
 
 endmodule
