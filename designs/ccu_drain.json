@@ -80,7 +80,10 @@
       "+test=random +profile=wide +seed=12",
       "+test=reset_core +seed=5",
       "+test=reset_noc +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stray_answer_reset +seed=13",
+      "+test=repeated_ack +seed=14",
+      "+test=early_fill +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

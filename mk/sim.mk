@@ -14,7 +14,10 @@ SIM_RUNS     ?= test=workload,seed=1 \
                 test=random,profile=wide,seed=12 \
                 test=reset_core,seed=5 \
                 test=reset_noc,seed=6 \
-                test=reset_min,seed=7,verilator+rand+reset+2,verilator+seed+7
+                test=reset_min,seed=7,verilator+rand+reset+2,verilator+seed+7 \
+                test=stray_answer_reset,seed=13 \
+                test=repeated_ack,seed=14 \
+                test=early_fill,seed=15
 
 SIM_BENCH    := tb/ccu_tb_pkg.sv \
                 tb/ccu_tb_core.sv \

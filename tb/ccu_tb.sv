@@ -2178,6 +2178,268 @@ module ccu_tb;
     credit_probe(2);
   endtask
 
+  // ====================================================================
+  // Answers that match no request
+  // ====================================================================
+
+  // Port events, with the times of the last of each kind
+  longint  flits_sent;
+  longint  entry_writes     [TRACKER_ENTRIES];
+  realtime entry_written_at [TRACKER_ENTRIES];
+  realtime entry_acked_at   [TRACKER_ENTRIES];
+  realtime fill_request_at  [4];
+  realtime first_fill_flit_at [4];
+
+  // While awaiting, no flit may reach noc_tx before the acknowledgment of
+  // awaited_entry has reached noc_rx, not even in its own cycle
+  bit      awaiting;
+  int      awaited_entry;
+  string   awaited_reason;
+
+  initial begin
+    awaiting      = 1'b0;
+    awaited_entry = 0;
+    flits_sent    = 0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      entry_writes[entry]     = 0;
+      entry_written_at[entry] = 0.0;
+      entry_acked_at[entry]   = 0.0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      fill_request_at[bank]    = 0.0;
+      first_fill_flit_at[bank] = NEVER;
+    end
+  end
+
+  always @(posedge clk_noc) begin
+    if (started && rst_noc_n) begin
+      if (noc_tx_valid) begin
+        if (awaiting) begin
+          awaiting = 1'b0;
+          fail($sformatf("CCU sent a flit of kind %0d, id %0d, at noc_tx %s, before the acknowledgment of entry %0d from before the reset arrived",
+                         noc_tx_kind, noc_tx_id, awaited_reason, awaited_entry));
+        end
+        flits_sent++;
+        if (noc_tx_kind == TX_WRITE && noc_tx_id < TRACKER_ENTRIES) begin
+          entry_writes[noc_tx_id]++;
+          entry_written_at[noc_tx_id] = $realtime;
+        end
+        if (noc_tx_kind == TX_FILL)
+          fill_request_at[noc_tx_addr[2:1]] = $realtime;
+      end
+      if (noc_rx_valid && noc_rx_kind == RX_ACK && noc_rx_id < TRACKER_ENTRIES) begin
+        entry_acked_at[noc_rx_id] = $realtime;
+        if (noc_rx_id == awaited_entry)
+          awaiting = 1'b0;
+      end
+      if (noc_rx_valid && noc_rx_kind == RX_FILL && first_fill_flit_at[noc_rx_id[1:0]] == NEVER)
+        first_fill_flit_at[noc_rx_id[1:0]] = $realtime;
+    end
+  end
+
+  task automatic wait_ack(int entry, realtime after, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (entry_acked_at[entry] <= after && waited < limit) begin
+      @(posedge clk_noc);
+      waited++;
+    end
+    if (entry_acked_at[entry] <= after)
+      fail($sformatf("no acknowledgment of tracker entry %0d at noc_rx in %0d cycles", entry, limit));
+  endtask
+
+  // Writes in tracker entries 0 to 4 are outstanding across a minimum
+  // core reset, and an answer that matches no request arrives right after
+  // it: an unknown entry, a fill for a line that no bank fetches, or a
+  // second copy of each acknowledgment. Entry 0 is acknowledged 300 ns
+  // after the others. Nothing may be sent and no release answered before
+  // it, because the stray answers must not count toward those due.
+  task automatic stray_answer_round(int variant);
+    command      item;
+    command      later_release;
+    logic [22:0] tag;
+    logic [35:0] stray_line;
+    logic [35:0] stored [12];
+    realtime     mark;
+    realtime     late_at;
+    int          previous;
+    string       stray_name;
+
+    tag  = fresh_tag();
+    item = dirty_line(0, tag, 2, 0);
+    item = dirty_line(0, tag, 2, 1);
+    item = store(0, make_address(tag, 2, 2, 0), 4'hF);
+    wait_idle();
+
+    // Five writes, acknowledgments held
+    mark      = $realtime;
+    previous  = writes_seen;
+    hold_acks = 1'b1;
+    item = fence(0, OP_RELEASE);
+    wait_writes_settle(100);
+    if (writes_seen - previous != 5)
+      fail($sformatf("release of five dirty halves sent %0d writes", writes_seen - previous));
+    for (int entry = 0; entry < 5; entry++)
+      if (entry_written_at[entry] <= mark)
+        fail($sformatf("release from an idle tracker did not use entry %0d", entry));
+
+    // Minimum core reset, then the stray
+    mark = $realtime;
+    pulse_minimum(1'b1, 1'b0);
+    wait_ports_ready();
+    case (variant)
+      0: begin
+        stray_name = "an acknowledgment of entry 40";
+        inject(RX_ACK, 6'd40, '0, '0);
+      end
+      1: begin
+        stray_name = "a fill flit for a line that no bank fetches";
+        stray_line = make_address(fresh_tag(), 3, 1, 0);
+        inject(RX_FILL, 6'd1, half_of(stray_line, 0), {random128(), random128()});
+      end
+      default: begin
+        stray_name  = "a second copy of each acknowledgment";
+        double_acks = 1'b1;
+      end
+    endcase
+    held_entries[0] = 1'b1;
+    hold_acks       = 1'b0;
+    awaited_entry   = 0;
+    awaited_reason  = {"after a core reset with ", stray_name};
+    awaiting        = 1'b1;
+
+    for (int index = 0; index < 12; index++) begin
+      stored[index] = make_address(fresh_tag(), 4 + index / 4, index % 4, 0);
+      item = store(1, stored[index], 4'hF);
+    end
+    later_release = fence(1, OP_RELEASE);
+    late_at = $realtime + 300.0;
+    while ($realtime < late_at && !later_release.answered)
+      @(posedge clk_noc);
+    held_entries[0] = 1'b0;
+    wait_ack(0, mark);
+    awaiting = 1'b0;
+    late_at  = entry_acked_at[0];
+    if (later_release.answered && later_release.answered_at <= late_at)
+      fail($sformatf("release answered at %0.3f ns after a core reset with %s, before the acknowledgment of entry 0 from before the reset at %0.3f ns",
+                     later_release.answered_at, stray_name, late_at));
+
+    finish(later_release);
+    double_acks = 1'b0;
+    for (int index = 0; index < 12; index++)
+      item = load(2, stored[index]);
+    wait_idle();
+    check_receive_credits();
+  endtask
+
+  task automatic test_stray_answer_reset();
+    for (int round = 0; round < 3; round++)
+      stray_answer_round((int'(seed) + round) % 3);
+    if (answers_after_core_reset == 0)
+      fail("no answer to a request from before a core reset arrived after it, so discarding was not exercised");
+  endtask
+
+  // Sixteen writes outstanding with their acknowledgments held and more
+  // waiting. Entry 6 is acknowledged, and acknowledged again a few cycles
+  // later, before any new write of entry 6 reaches noc_tx. The repeat
+  // finds the entry free and must be dropped, so the new write of entry 6
+  // is the only one sent until the holds end.
+  task automatic repeated_ack_round(int gap);
+    command  item;
+    command  held_release;
+    realtime mark;
+    realtime first_at;
+    longint  writes_before;
+    int      previous;
+
+    for (int index = 0; index < 12; index++)
+      item = dirty_line(index % 4, fresh_tag(), 8 + index / 4, index % 4);
+    wait_idle();
+    previous     = writes_seen;
+    hold_acks    = 1'b1;
+    held_release = fence(0, OP_RELEASE);
+    wait_writes_settle(200);
+    if (writes_seen - previous != TRACKER_ENTRIES)
+      fail($sformatf("%0d writes issued with acknowledgments held, expected the tracker's %0d",
+                     writes_seen - previous, TRACKER_ENTRIES));
+
+    mark          = $realtime;
+    writes_before = entry_writes[6];
+    freed_entries.push_back(6);
+    wait_ack(6, mark);
+    first_at = entry_acked_at[6];
+    noc_cycles(gap);
+    inject(RX_ACK, 6'd6, '0, '0);
+    wait_ack(6, first_at);
+    if (entry_writes[6] != writes_before)
+      fail($sformatf("write of entry 6 reached noc_tx between its acknowledgment at %0.3f ns and the repeat at %0.3f ns, so the repeat was not exercised",
+                     first_at, entry_acked_at[6]));
+
+    cycles(150);
+    if (entry_writes[6] - writes_before != 1)
+      fail($sformatf("CCU sent %0d writes with tracker entry 6 after one acknowledgment of it and a repeat %0d cycles later, expected 1",
+                     entry_writes[6] - writes_before, gap));
+    if (held_release.done())
+      fail("release answered while 15 of its acknowledgments are held");
+    hold_acks = 1'b0;
+    finish(held_release);
+    wait_idle();
+    check_receive_credits();
+  endtask
+
+  task automatic test_repeated_ack();
+    for (int round = 0; round < 3; round++)
+      repeated_ack_round(1 + (int'(seed) + round) % 4);
+  endtask
+
+  // A fill flit for the line of a missed load reaches noc_rx before the
+  // bank's fill request reaches noc_tx, with words that no core stored.
+  // The bank has no fill outstanding at the ports yet, so the flit must be
+  // dropped and the load answered from the L2's own half 0.
+  task automatic early_fill_round(int bank, realtime delay);
+    command       item;
+    logic [35:0]  line;
+    logic [255:0] stray;
+    logic [127:0] expected;
+    realtime      mark;
+    line = make_address(fresh_tag(), 13, bank, 0);
+    for (int word = 0; word < 8; word++)
+      stray[32 * word +: 32] = ~l2_read(word_of(line) + 34'(word));
+    for (int word = 0; word < 4; word++)
+      expected[32 * word +: 32] = l2_read(word_of(line) + 34'(word));
+
+    // No core stores to the line, so the load is checked here against the
+    // L2's words exactly, in place of the scoreboard
+    mark = $realtime;
+    first_fill_flit_at[bank] = NEVER;
+    item       = make_load(line);
+    item.check = 1'b0;
+    void'(push(0, item));
+    while (!item.accepted)
+      @(posedge clk_core);
+    #(delay);
+    inject(RX_FILL, 6'(bank), half_of(line, 0), stray);
+    finish(item);
+    if (!(first_fill_flit_at[bank] < fill_request_at[bank] && fill_request_at[bank] > mark))
+      fail($sformatf("stray fill flit for bank %0d at %0.3f ns did not come before the fill request at %0.3f ns, so the case was not exercised",
+                     bank, first_fill_flit_at[bank], fill_request_at[bank]));
+    if (item.answered && item.response === stray[127:0])
+      fail($sformatf("load of %09h returned the words of a fill flit that reached noc_rx at %0.3f ns, before bank %0d's fill request at %0.3f ns",
+                     line, first_fill_flit_at[bank], bank, fill_request_at[bank]));
+    else if (item.answered && item.response !== expected)
+      fail($sformatf("load of %09h returned %h, expected the L2's %h", line, item.response, expected));
+    for (int row = 0; row < 4; row++)
+      item = load(1, make_address(line[35:13], 13, bank, row));
+    wait_idle();
+    check_receive_credits();
+  endtask
+
+  task automatic test_early_fill();
+    early_fill_round(2, 2.0);
+    for (int bank = 0; bank < 4; bank++)
+      early_fill_round(bank, 1.0 + real'(random_below(3)));
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     init();
@@ -2234,6 +2496,9 @@ module ccu_tb;
       "reset_core": test_reset_core();
       "reset_noc": test_reset_noc();
       "reset_min": test_reset_min();
+      "stray_answer_reset": test_stray_answer_reset();
+      "repeated_ack": test_repeated_ack();
+      "early_fill": test_early_fill();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
