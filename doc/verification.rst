@@ -214,72 +214,101 @@ review by their numbers.
 
 .. table:: Top-level runs
 
-   ===============  ============================================================  =============
-   Run              Content                                                       Covers
-   ===============  ============================================================  =============
-   workload         5,000 cycles of mixed loads, stores, acquires, releases and   R15, R16, R19
-                    foreign writes on all cores; load and store hit latency in
-                    every bank; release of 256 full lines; the same under misses
-                    on three cores; 3,000 more cycles of mixed traffic
-   cache            store allocation then load miss, with the release's mask;     R1, R3, R4,
-                    buffered rows ahead of a fill; memsets and two cores storing  R5, R6, R7,
-                    one new line; partial and full store streams at their exact   S1, M1
-                    rates; hits over four banks at one a cycle; a miss answered
-                    during a hit stream, and three misses with interleaved fills
-                    answered into one bank's hits; misses of one core in three
-                    banks answered into its hit stream to the fourth, which
-                    fills that bank's response queue; a fill waiting for the
-                    port under hits together with a buffered store, and with
-                    a release's row reader, at swept fill delays; a picked line
-                    replaced and refetched at 12 delays, with and without hits;
-                    a fill request right behind its line's last row at 16
-                    delays; a release that writes words of a line whose fill is
-                    outstanding; the message model's case of a drain that
-                    overtakes a fill
-   drain            the last line of bank 3 alone and under saturating hits;      R2, R3, R5,
-                    bank 2 saturated by three cores; a release of 256 full lines  R11, R13,
-                    with acknowledgments held until the tracker fills, and an     R19, S3, M4
-                    acquire meanwhile; credit probe; all banks starting together
-                    with out-of-order acknowledgments; a word written again
-                    while its first write is unacknowledged, with the first
-                    write in each tracker entry in turn; a fully dirty bank with
-                    one line of each set evicted; a store swept across the first
-                    pick of a walk; stray acknowledgments; the message model's
-                    case of one half line written twice
-   coherence        region table private to shared and the next acquire; each of  R10, R11, S4
-                    the eight region entries alone; fills of the two banks of
-                    one arm interleaved, one private and one shared; a stray
-                    half 0 of another region between the halves of a fill; a
-                    fill overtaken by an acquire, with and without a class
-                    change; acquires against fills in three banks; packets to an
-                    unused address, the write-limit address and of kind 3, and a
-                    burst of 24; stray fill flits and a repeated half 0; four
-                    cores releasing and acquiring in one cycle
-   random collide   random traffic on 3 sets and 4 tags (one private), with       R7, R11
-                    collisions on rows, lines and sets, stores of no word,
-                    quick, out-of-order and stalled links, fills and
-                    acknowledgments held in bursts, and region table rewrites
-   random wide      the same over 32 sets and 6 tags                              R7
-   reset_core       ``rst_core_n`` in mid-traffic, six rounds: plain,             R8, S4, S5,
-                    acknowledgment burst, transmit FIFO full, a region write and  M3
-                    19 more packets during the reset, filling the fill and
-                    configuration FIFO, answers still in the network with a
-                    packet while the link discards, minimum length; a reset that
-                    meets a release backed up into the staging store; the
-                    message model's case of an empty release after a core reset,
-                    held while the router holds the earlier write and answered
-                    only after its acknowledgment
-   reset_noc        the same rounds with ``rst_noc_n``, with a packet at the      R8, S2, M2,
-                    first flit that the router may send; the staging store case;  M3
-                    the message model's case of a fill held across a link reset;
-                    an empty release after a link reset with the earlier write
-                    in the network
-   reset_min        each reset alone and both together at their minimum lengths   R12
-                    (10 ns and 5 ns), swept in 0.45 ns steps across a write's
-                    and its acknowledgment's clock crossings; packets crossing
-                    while a reset falls; both resets overlapping; test mode;
-                    from a random start
-   ===============  ============================================================  =============
+   ====================  ============================================================  =============
+   Run                   Content                                                       Covers
+   ====================  ============================================================  =============
+   workload              5,000 cycles of mixed loads, stores, acquires, releases and   R15, R16, R19
+                         foreign writes on all cores; load and store hit latency in
+                         every bank; release of 256 full lines; the same under misses
+                         on three cores; 3,000 more cycles of mixed traffic
+   cache                 store allocation then load miss, with the release's mask;     R1, R3, R4,
+                         buffered rows ahead of a fill; memsets and two cores storing  R5, R6, R7,
+                         one new line; partial and full store streams at their exact   S1, M1
+                         rates; hits over four banks at one a cycle; a miss answered
+                         during a hit stream, and three misses with interleaved fills
+                         answered into one bank's hits; misses of one core in three
+                         banks answered into its hit stream to the fourth, which
+                         fills that bank's response queue; a fill waiting for the
+                         port under hits together with a buffered store, and with
+                         a release's row reader, at swept fill delays; a picked line
+                         replaced and refetched at 12 delays, with and without hits;
+                         a fill request right behind its line's last row at 16
+                         delays; a release that writes words of a line whose fill is
+                         outstanding; the message model's case of a drain that
+                         overtakes a fill
+   drain                 the last line of bank 3 alone and under saturating hits;      R2, R3, R5,
+                         bank 2 saturated by three cores; a release of 256 full lines  R11, R13,
+                         with acknowledgments held until the tracker fills, and an     R19, S3, M4
+                         acquire meanwhile; credit probe; all banks starting together
+                         with out-of-order acknowledgments; a word written again
+                         while its first write is unacknowledged, with the first
+                         write in each tracker entry in turn; a fully dirty bank with
+                         one line of each set evicted; a store swept across the first
+                         pick of a walk; stray acknowledgments; the message model's
+                         case of one half line written twice
+   coherence             region table private to shared and the next acquire; each of  R10, R11, S4
+                         the eight region entries alone; fills of the two banks of
+                         one arm interleaved, one private and one shared; a stray
+                         half 0 of another region between the halves of a fill; a
+                         fill overtaken by an acquire, with and without a class
+                         change; acquires against fills in three banks; packets to an
+                         unused address, the write-limit address and of kind 3, and a
+                         burst of 24; stray fill flits and a repeated half 0; four
+                         cores releasing and acquiring in one cycle
+   random collide        random traffic on 3 sets and 4 tags (one private), with       R7, R11
+                         collisions on rows, lines and sets, stores of no word,
+                         quick, out-of-order and stalled links, fills and
+                         acknowledgments held in bursts, and region table rewrites
+   random wide           the same over 32 sets and 6 tags                              R7
+   reset_core            ``rst_core_n`` in mid-traffic, six rounds: plain,             R8, S4, S5,
+                         acknowledgment burst, transmit FIFO full, a region write and  M3
+                         19 more packets during the reset, filling the fill and
+                         configuration FIFO, answers still in the network with a
+                         packet while the link discards, minimum length; a reset that
+                         meets a release backed up into the staging store; the
+                         message model's case of an empty release after a core reset,
+                         held while the router holds the earlier write and answered
+                         only after its acknowledgment
+   reset_noc             the same rounds with ``rst_noc_n``, with a packet at the      R8, S2, M2,
+                         first flit that the router may send; the staging store case;  M3
+                         the message model's case of a fill held across a link reset;
+                         an empty release after a link reset with the earlier write
+                         in the network
+   reset_min             each reset alone and both together at their minimum lengths   R12
+                         (10 ns and 5 ns), swept in 0.45 ns steps across a write's
+                         and its acknowledgment's clock crossings; packets crossing
+                         while a reset falls; both resets overlapping; test mode;
+                         from a random start
+   stray_answer_reset    ``rst_core_n`` low for its minimum length while writes of     R11
+                         entries 0 to 4 are out, then one stray answer and twelve new
+                         stores and a release, with entry 0 acknowledged about 300 ns
+                         late. Three rounds, one stray each: an acknowledgment of
+                         entry 40, a fill flit for a line that no bank fetches, and
+                         every acknowledgment sent twice. Nothing may reach
+                         ``noc_tx`` and no release may be answered before entry 0's
+                         acknowledgment
+   repeated_ack          16 writes out with their acknowledgments held and more        R11
+                         waiting; entry 6 acknowledged and acknowledged again 1 to 4
+                         cycles later, in three rounds. Entry 6 may be sent again
+                         only once, and every release is answered only after the L2
+                         has acknowledged its writes
+   early_fill            a fill flit for a missing load's line that reaches            R11
+                         ``noc_rx`` 1 to 3 ns after the miss, before the fill request
+                         is at ``noc_tx``, with words that no core stored; bank 2
+                         first, then every bank. The load must return the L2's words
+   ====================  ============================================================  =============
+
+Each round of the last three runs fails as not exercised when its case
+did not occur at the ports, because each depends on the design's timing
+(the stray flit must arrive before the request, the repeat before the
+entry is sent again). Every receive credit must come back at the end of
+each round. The port check of ``ccu_tb_check`` follows every tracker
+entry from its write at ``noc_tx`` to its next acknowledgment at
+``noc_rx``, stray ones included, and fails a write that names an entry
+still in use. The three runs failed on the RTL before the receive link
+checked answers against its requests (tracker entry reused while
+unacknowledged, a write sent during the discard, and a load answered
+with the stray flit's words) and pass after it.
 
 The response backlog case of the cache run checks the response path of
 sections 4.3 and 6.3 of the specification. A bank's response queue holds
@@ -312,23 +341,27 @@ The plusargs of each run are listed below, in the order in which
 
 .. table:: Run plusargs
 
-   ===============  ==================================================================
-   Run              Plusargs
-   ===============  ==================================================================
-   workload         ``+test=workload +seed=1``
-   cache            ``+test=cache +seed=2``
-   drain            ``+test=drain +seed=3``
-   coherence        ``+test=coherence +seed=4``
-   random collide   ``+test=random +profile=collide +seed=11``
-   random wide      ``+test=random +profile=wide +seed=12``
-   reset_core       ``+test=reset_core +seed=5``
-   reset_noc        ``+test=reset_noc +seed=6``
-   reset_min        ``+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
-   ===============  ==================================================================
+   ====================  ==================================================================
+   Run                   Plusargs
+   ====================  ==================================================================
+   workload              ``+test=workload +seed=1``
+   cache                 ``+test=cache +seed=2``
+   drain                 ``+test=drain +seed=3``
+   coherence             ``+test=coherence +seed=4``
+   random collide        ``+test=random +profile=collide +seed=11``
+   random wide           ``+test=random +profile=wide +seed=12``
+   reset_core            ``+test=reset_core +seed=5``
+   reset_noc             ``+test=reset_noc +seed=6``
+   reset_min             ``+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
+   stray_answer_reset    ``+test=stray_answer_reset +seed=13``
+   repeated_ack          ``+test=repeated_ack +seed=14``
+   early_fill            ``+test=early_fill +seed=15``
+   ====================  ==================================================================
 
-The nine runs take 10.5 s of simulation together on the RTL
+The first nine runs took 10.5 s of simulation together on the RTL
 (``rtl_simulation_s`` of ``signoff run signoff/skopelos_ccu.toml --only
-bench,coverage``, run V1). On two cores beside the coverage check, that
+bench,coverage``, run V1), and the last three add under 0.5 s in
+``make sim``. On two cores beside the coverage check, that
 bench check takes 130 s with the build.
 
 7 Drain engine unit testbench

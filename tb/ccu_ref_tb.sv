@@ -454,6 +454,8 @@ module ccu_ref_tb;
   int unsigned     config_rate;
   int unsigned     stray_rate;
   logic [5:0]      last_ack_id = '0;
+  logic            core_was_up = 1'b0;
+  int unsigned     slow_by;
   logic [30:0]     last_fill_line [4] = '{default: '0};
 
   longint unsigned flits_write = 0;
@@ -640,6 +642,20 @@ module ccu_ref_tb;
       if (stimulus_on && (noc_draw(1000) < config_rate + stray_rate
                           || (!rst_core_n && noc_draw(6) == 0)))
         inject_extra();
+
+      // At a core reset alone the L2 often turns slow, so that the stray
+      // and repeated acknowledgments below arrive ahead of the answers
+      // from before the reset and must not shorten their discard.
+      if (core_was_up && !rst_core_n && rst_noc_n && noc_draw(2) == 0) begin
+        slow_by = 200 + noc_draw(400);
+        foreach (answers[slot])
+          answers[slot].due += 64'(slow_by);
+      end
+      core_was_up = rst_core_n;
+
+      if (stimulus_on && !rst_core_n && noc_draw(2) == 0)
+        push_answer(noc_cycle + 1 + 64'(noc_draw(40)), RX_ACK,
+                    noc_draw(2) == 0 ? last_ack_id : 6'(48 + noc_draw(16)), '0, '0);
 
       // stale answers arrive and are dropped at the port
       pick = 0;
