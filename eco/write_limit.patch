@@ -1,34 +1,34 @@
 diff --git a/designs/skopelos_ccu.json b/designs/skopelos_ccu.json
-index bf0f881..23c0201 100644
+index 58b5771..25e799f 100644
 --- a/designs/skopelos_ccu.json
 +++ b/designs/skopelos_ccu.json
-@@ -91,7 +91,9 @@
-       "+test=random +profile=wide +seed=12",
-       "+test=reset_core +seed=5",
-       "+test=reset_noc +seed=6",
--      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
-+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+@@ -94,7 +94,9 @@
+       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+       "+test=stray_answer_reset +seed=13",
+       "+test=repeated_ack +seed=14",
+-      "+test=early_fill +seed=15"
++      "+test=early_fill +seed=15",
 +      "+test=limit +seed=8",
 +      "+test=limit_change +seed=9"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/mk/sim.mk b/mk/sim.mk
-index 125739b..015f117 100644
+index b0638f2..1c6d20b 100644
 --- a/mk/sim.mk
 +++ b/mk/sim.mk
-@@ -14,7 +14,9 @@ SIM_RUNS     ?= test=workload,seed=1 \
-                 test=random,profile=wide,seed=12 \
-                 test=reset_core,seed=5 \
-                 test=reset_noc,seed=6 \
--                test=reset_min,seed=7,verilator+rand+reset+2,verilator+seed+7
-+                test=reset_min,seed=7,verilator+rand+reset+2,verilator+seed+7 \
+@@ -17,7 +17,9 @@ SIM_RUNS     ?= test=workload,seed=1 \
+                 test=reset_min,seed=7,verilator+rand+reset+2,verilator+seed+7 \
+                 test=stray_answer_reset,seed=13 \
+                 test=repeated_ack,seed=14 \
+-                test=early_fill,seed=15
++                test=early_fill,seed=15 \
 +                test=limit,seed=8 \
 +                test=limit_change,seed=9
  
  SIM_BENCH    := tb/ccu_tb_pkg.sv \
                  tb/ccu_tb_core.sv \
-@@ -39,9 +41,9 @@ SIM_FLAGS    := --binary --timing --timescale 1ns/1ps \
+@@ -42,9 +44,9 @@ SIM_FLAGS    := --binary --timing --timescale 1ns/1ps \
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
                  --build-jobs $(THREADS) -CFLAGS -O1
  
@@ -119,7 +119,7 @@ index 09c2346..887aaae 100644
    // Region entries
    always_ff @(posedge clk_core) begin
 diff --git a/rtl/skopelos_ccu.sv b/rtl/skopelos_ccu.sv
-index 10f65b7..97ef33f 100644
+index 2bf5654..9a15d96 100644
 --- a/rtl/skopelos_ccu.sv
 +++ b/rtl/skopelos_ccu.sv
 @@ -72,11 +72,6 @@ module skopelos_ccu (
@@ -134,7 +134,7 @@ index 10f65b7..97ef33f 100644
    assign scan_out = 16'd0;
  
    // ====================================================================
-@@ -411,6 +406,7 @@ module skopelos_ccu (
+@@ -409,6 +404,7 @@ module skopelos_ccu (
    logic [1:0]        fill_shared;
    logic [1:0][27:0]  fill_addr;
    logic [1:0][255:0] fill_data;
@@ -142,7 +142,7 @@ index 10f65b7..97ef33f 100644
  
    ccu_config_decoder u_config_decoder (
      .clk_core      (clk_core),
-@@ -424,7 +420,8 @@ module skopelos_ccu (
+@@ -422,7 +418,8 @@ module skopelos_ccu (
      .region_shared (region_shared),
      .region_base   (region_base),
      .region_mask   (region_mask),
@@ -152,7 +152,7 @@ index 10f65b7..97ef33f 100644
    );
  
    ccu_receive_unit u_receive_unit (
-@@ -635,7 +632,7 @@ module skopelos_ccu (
+@@ -633,7 +630,7 @@ module skopelos_ccu (
      .row3_data        (row_data[3]),
      .release_start    (release_start),
      .release_done     (release_done),
@@ -162,10 +162,10 @@ index 10f65b7..97ef33f 100644
      .tx_kind          (tx_kind),
      .tx_id            (tx_id),
 diff --git a/tb/ccu_tb.sv b/tb/ccu_tb.sv
-index 24822f1..538119b 100644
+index c917a21..0e88b88 100644
 --- a/tb/ccu_tb.sv
 +++ b/tb/ccu_tb.sv
-@@ -1624,9 +1624,10 @@ module ccu_tb;
+@@ -1630,9 +1630,10 @@ module ccu_tb;
            fail($sformatf("fill that an acquire overtook in bank %0d was installed valid", (round + index) % 4));
      end
  
@@ -179,8 +179,8 @@ index 24822f1..538119b 100644
      tag        = fresh_tag();
      line       = make_address(tag, 6, 2, 0);
      other_line = make_address(tag + 23'd1, 6, 3, 0);
-@@ -2172,6 +2173,8 @@ module ccu_tb;
-     credit_probe(2);
+@@ -2440,6 +2441,8 @@ module ccu_tb;
+       early_fill_round(bank, 1.0 + real'(random_below(3)));
    endtask
  
 +  `include "ccu_tb_limit.svh"
@@ -188,10 +188,10 @@ index 24822f1..538119b 100644
    initial begin
      $timeformat(-9, 3, " ns", 0);
      init();
-@@ -2228,6 +2231,8 @@ module ccu_tb;
-       "reset_core": test_reset_core();
-       "reset_noc": test_reset_noc();
-       "reset_min": test_reset_min();
+@@ -2499,6 +2502,8 @@ module ccu_tb;
+       "stray_answer_reset": test_stray_answer_reset();
+       "repeated_ack": test_repeated_ack();
+       "early_fill": test_early_fill();
 +      "limit":     test_limit();
 +      "limit_change": test_limit_change();
        default:     fail($sformatf("unknown test %s", test_name));
