@@ -355,6 +355,17 @@ arc is the worse of the two modes. In particular the resets carry setup
 and hold arcs from test mode, where they pass their synchronizers, and
 in functional mode they are to be timed as section 7.1 states.
 
+The SRAMs have a typical view only (TT, 0.70 V, 25 C), which every
+corner uses. Every timing figure of a path that starts or ends at an
+SRAM is therefore an estimate, at every level and in every model. The
+block's constraints derate the SRAMs' delays and their setup and hold
+checks by 10%. OpenSTA leaves the check derates out of a timing model,
+so the SRAMs' checks are assigned their derated values before each model
+is written. A model arc that reaches an SRAM without a register between
+is an estimate too. In ``ccu_bank`` these are the setup and hold arcs of
+``req_valid`` and ``req_addr[6:2]``, which reach the tag SRAM through one
+gate, and the top's request paths to the banks end on them.
+
 The flow extracts each layout once, because ASAP7 has one set of
 extraction rules, and the three SPEF files of a level are that one
 extraction. Sign-off extracts with the same rules and via resistances
