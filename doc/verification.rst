@@ -494,7 +494,7 @@ unit bench counted as its extra bench.
    Level             All          Control       Survivors
    ================  ===========  ============  =========================================
    ``skopelos_ccu``  29 of 30     19 of 20      21, a word count off by one in the flit
-                                                register, and 104, a lost reset of
+                                                register, and 103, a lost reset of
                                                 ``c3_taken`` in bank 3
    ``ccu_bank``      29 of 30     19 of 20      11, the clock of MSHR line buffer row 3
                                                 inverted, and 92, tag reads in idle
@@ -513,7 +513,12 @@ added (the sign-off run of R3), the mutant survived every run.
 
 The checks were repeated on this checkout with no bench file changed
 (run V2). They drew the same mutants, caught the same 29 and 19 at each
-level and left the same six survivors.
+level and left the same six survivors. After the receive link began to
+check answers against its requests, the checks were run again with the
+three new runs (``make ci`` on a clean clone). They caught 29 and 19 at
+each level and left the same six changes. The top's list of mutants is
+drawn from its new netlist, so its lost reset of ``c3_taken`` is now
+mutant 103, which was 104 before.
 
 No bench case can catch a survivor, because none of them changes a port
 of ``skopelos_ccu`` under the rules of the interface document. Each has
@@ -530,7 +535,7 @@ so they stay listed below.
    ``skopelos_ccu``  21      bit 0 of one partial sum of the      ``ccu_drain_limit``             proved
                              flit register's word count stuck
                              at 1
-   ``skopelos_ccu``  104     reset of ``c3_taken`` lost in        ``ccu_link_reset_length`` and   both proved
+   ``skopelos_ccu``  103     reset of ``c3_taken`` lost in        ``ccu_link_reset_length`` and   both proved
                              bank 3                               ``ccu_bank_pair.mutant104``
    ``ccu_bank``      11      clock of MSHR line buffer row 3      ``ccu_bank_mshr_pair``          proved
                              inverted in its clock gate
@@ -793,8 +798,9 @@ whatever the limit. With the limit of 256, mutant 21 changes no issue
 decision of the base revision. The ECO revision's limit runs still
 catch it (section 12).
 
-Mutant 104 leaves ``c3_taken`` unreset, which matters only when a reset
-of the bank lasts a single edge. ``ccu_link_reset_length`` shows that
+Mutant 104 of run V3 (103 in the top's present list) leaves
+``c3_taken`` unreset, which matters only when a reset of the bank lasts
+a single edge. ``ccu_link_reset_length`` shows that
 the core domain's ready flag, which is every bank's reset, is sampled
 low at two edges or more, with the link side's acknowledgment cut free
 and in both modes. It assumes that a reset pin, once sampled low, is

@@ -29,11 +29,12 @@ added two delay buffers to a target of 625.4 ps and put the partitions'
 registers 9.0 ps apart (616.4 to 625.4 ps at SS), against 34.6 ps
 before it.
 
-2 Open
-------
+2 End
+-----
 
-When this record was written the top's detailed route was running
-(started at 13:00). Its figures, both ECO passes, the final stage, GDS,
-every ``signoff run``, the ECO revision, the own checks and the
-hand-off are still to come; the session's stop ends the route, and make
-redoes it from the kept global route.
+The top's detailed route was running when the session stopped, and the
+stop ended it. The machine was then replaced and the build folder was
+lost. The run was not started again, because the RTL and the
+constraints changed before the next layout (run T26, record
+``top_T26``): its partitions' figures above used the SRAMs' setup and
+hold checks with no derate.

@@ -18,51 +18,44 @@ around the matrix engine's notch.
 ![Top level after routing, run T21 (power nets hidden, not signed off)](runs/img/skopelos_ccu_route.png)
 
 **The design is not signed off, and release 1.0 is not declared.**
-Both partitions give SIGNOFF PASS on outlines sized for their
-utilization targets: `ccu_bank` in run R9 and `ccu_drain` in run R7,
-and again as the ECO revision hands them off. The top's latest layout
-is run T21 (record `top_T21`): run T17's tree, a global route that
-mends the long wires on its own parasitics, a new detailed route with
-no router violation, and the ECO stage in two passes. Its whole
-`signoff run --record` gives SIGNOFF OPEN: 28 checks pass, DRC, LVS,
-the function checks, the layout group and timing among them (setup
-+11.0 ps at SS, hold +4.4 ps at FF, port registers within 59.6 ps of
-their mean), and electrical stays open with 67 pins over the slew limit
-at SS (run T19: 377). The own checks pass on run T21 (SLVT share,
-utilization, channels, clock-path slew, IR split, scan shift, four-state
-netlist), except flat timing, which meets setup and hold and fails on
-the same slew pins. The partitions' registers stood 35.0 ps apart at
-its global route against the specification's 12.5 ps.
-The functional ECO revision was laid out on run T19's final top (run
-E2, record `eco_E2`), before run T21: 52 cells added, none moved, nine
-tie cells removed, the nine new flops on an existing clock leaf and
-scan chain, and the 73 changed nets routed clean. Its sign-off passes
-the frozen tables and shows run T19's misses; its scan shift and
-four-state netlist runs and its LVS pass, and its DRC was stopped
-unfinished. It has not been laid out on run T21.
-Each open item stands in `signoff/pending` with its figure.
-Later commits change the top's flow and are measured only by trials on
-run T22's databases and by the global routes of runs T22a and T24
-(records `top_T22`, `top_T24`): the global route ends with a balance
-round on its own wires (partitions' registers 9.0 ps apart against
-34.6 ps in run T24), the ECO stage gives a slow net's weaker buffer or
-inverter driver BUFx12f or INVx13, routes again the nets whose wires
-end on a pin and a global-route cell line (the cause of run T22's ECO
-route stops; trial T22d then routed in one try with no marker), and
-passes the top's resistance-aware options to its incremental routes
-(trial T22d without them left 75 nets over the slew limit; trial T22e
-with them laid the resized nets 85% on M6 and M7). No routed run has
-all of them yet; run T25, a clean `make signoff` at commit 8553135, has
-been started.
+The RTL and the constraints changed after the last layouts. The receive
+link drops answers that match no request and counts only matching ones
+in the discard after a core reset (commit 1e2c7e3), and every mode and
+level derates the SRAMs' setup and hold checks by 10% as well as their
+delays (commit 8ccd48d). No layout has either change yet. Run T26, a
+clean `make signoff handoff` of both revisions at every level, has
+started (record `top_T26`).
 
-**RTL freeze** is declared at commit 81ec356. One change followed, with
-its reason from a report: the transmit FIFO's write-pointer
-synchronizers of `u_noc_tx` are flop to flop (commit 668432c).
+The figures below are those of the layouts before both changes. They
+used the SRAMs' setup and hold checks exactly as characterized at TT,
+with no derate, and every timing figure rests on the typical-only SRAM
+views, so all of them are estimates, and they are superseded when run
+T26 ends. On them both partitions gave SIGNOFF PASS (`ccu_bank` run R9,
+`ccu_drain` run R7) and the top SIGNOFF OPEN (run T21, record
+`top_T21`): 28 checks passed, DRC, LVS and timing among them, and
+electrical stayed open with 67 pins over the slew limit at SS. The
+functional ECO revision was laid out on run T19 (run E2, record
+`eco_E2`). The flow changes since run T21 (the balance round at global
+route, the ECO's driver resize, the wire-end step and the
+resistance-aware options of the ECO's incremental routes) have been
+measured only by trials and global routes (records `top_T22` and
+`top_T24`). Each open item stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared at commit 81ec356. Two changes followed,
+each with its reason from a report: the transmit FIFO's write-pointer
+synchronizers of `u_noc_tx` are flop to flop (commit 668432c), and the
+receive link checks every acknowledgment and fill flit against the
+requests that are due, so that an answer that matches no request is
+dropped as the interface document, sections 4.3 and 4.4, states (commit
+1e2c7e3). The partitions' RTL is unchanged by the second.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are recorded in
-[runs/](runs/runs.rst). Timing is at SS, 0.63 V, 100 C for setup and FF
+[runs/](runs/runs.rst). Every figure in the table predates the
+receive link's change and the SRAM check derate (see above), and every
+timing figure is an estimate, because the SRAMs have a typical view
+only. Timing is at SS, 0.63 V, 100 C for setup and FF
 for hold, with 5% OCV and the specified uncertainty, on extracted
 parasitics. Partition figures are those of `signoff run` on the final
 databases of runs R9 (the flow of commit 87fd995, built by `make` at
@@ -89,7 +82,7 @@ or by the project's own checks where so marked. The ECO revision's figures are t
 | Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 32.7 ps, `ccu_drain` 61.7 ps, top `clk_core` 59.6 ps and `clk_noc` 26.5 ps (sign-off, func SS) | R9, R7, T21 | frozen tree |
 | Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | R9 sign-off bench | 6 cycles (`make eco-sim`) |
 | Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | R9 sign-off bench | 1001 (`make eco-sim`) |
-| Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level; the six survivors have SBY comparisons, all proved (run V3) | V2, V3 | top mutant 21 caught by the limit runs |
+| Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level, also with the receive link's change; the six survivors have SBY comparisons, all proved (run V3) | V2, V3, CI | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E2) |
@@ -222,26 +215,12 @@ in `signoff/pending`; the main items:
   1.25 ns and 1.0 ns at free phases and a 500 ps metastable window at
   each synchronizer. Other clock ratios are not covered.
 - No clean `make signoff` has finished. Runs T19 to T21 ran their
-  stages by hand with make's command lines on kept databases (run T21
-  from run T17's tree, its global route in a scratch build at eight
-  threads, its detailed route at fourteen); the content stamps of the
-  stages that they did not run again were updated by hand. A clean
-  `make signoff handoff` at ten threads (run T22, record `top_T22`)
-  began on an empty build folder at commit b804bb0 and went on at
-  commits 8c40802 (new views) and fd9d916, after its first top ECO pass
-  stopped on pins without access point and its hand-off started a
-  partition flow for the ECO revision. Its partitions reproduce runs R9
-  and R7. Its top routed with no violation and read -33.9 ps of setup
-  at SS and 71 nets over the slew limit before the ECO; its first ECO
-  pass stopped again on pins without access point in four tries, and
-  the run was stopped in its fifth. Run T23 (commit 7591165) built both
-  partitions to GDS and the top to its tree and was stopped at its
-  global route when the cause of those stops was found (record
-  `top_T22`, section 10); run T24 (commit 222a4ce) was stopped at the
-  top's detailed route when trial T22d showed the ECO's layer fault
-  (records `top_T23`, `top_T24`). Run T25, a clean `make -k -j2 signoff
-  handoff THREADS=10` at commit 8553135 on an empty build folder, is
-  running (record `top_T25`); a clean run takes longer than a session.
+  stages by hand with make's command lines on kept databases, and the
+  clean runs T22 to T25 were stopped or ended with their sessions
+  (records `top_T22` to `top_T25`). Run T26 is a clean `make` of both
+  revisions on an empty build folder, with the partitions at seven
+  threads each, two at a time, and the top at ten (record `top_T26`).
+  A clean run takes longer than a session.
 - The drain engine's layout does not repeat exactly at a fixed thread
   count: from the same netlist, runs T22 and T23 mirrored 7,805 and
   7,804 cells in its detailed placement, and their figures differ from
