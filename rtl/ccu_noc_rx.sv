@@ -106,11 +106,13 @@ module ccu_noc_rx (
   // Requests waiting for answers
   // A request is due from its cycle at noc_tx until its answer is sorted.
   // Each answer is checked against the requests due, so that a repeat or
-  // an answer that matches no request is dropped.
+  // an answer that matches no request is dropped. Every value of the
+  // tracker id has a due bit, so the set fits any tracker size, and an
+  // entry that the drain engine never allocates is never due.
   logic        sent_write;
   logic        sent_fill;
-  logic [15:0] entry_due;
-  logic [15:0] entry_due_next;
+  logic [63:0] entry_due;
+  logic [63:0] entry_due_next;
   logic [1:0]  half_due [4];
   logic [1:0]  half_due_next [4];
   logic [29:0] fill_line [4];
@@ -122,7 +124,7 @@ module ccu_noc_rx (
 
   assign sent_write  = noc_tx_valid & (noc_tx_kind == KIND_WRITE);
   assign sent_fill   = noc_tx_valid & (noc_tx_kind == KIND_FILL_REQUEST);
-  assign ack_match   = (rx_id[5:4] == 2'd0) & entry_due[rx_id[3:0]];
+  assign ack_match   = entry_due[rx_id];
   assign fill_match  = half_due[rx_id[1:0]][rx_addr[0]] & (fill_line[rx_id[1:0]] == rx_addr[30:1]);
   assign ack_answer  = rx_valid & (rx_kind == KIND_ACK) & ack_match;
   assign fill_answer = rx_valid & (rx_kind == KIND_FILL) & fill_match;
@@ -130,9 +132,9 @@ module ccu_noc_rx (
   always_comb begin
     entry_due_next = entry_due;
     if (ack_answer)
-      entry_due_next[rx_id[3:0]] = 1'b0;
+      entry_due_next[rx_id] = 1'b0;
     if (sent_write)
-      entry_due_next[noc_tx_id[3:0]] = 1'b1;
+      entry_due_next[noc_tx_id] = 1'b1;
 
     answers_due = |entry_due_next;
     for (int bank = 0; bank < 4; bank++) begin

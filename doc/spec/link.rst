@@ -46,7 +46,9 @@ In the next ``clk_noc`` cycle it is sorted by kind as below.
    ====  ====================  ==============================================
 
 The ``clk_noc`` side keeps the requests that are due, from the flit at
-the NoC output register. A write makes its tracker entry due, and a fill
+the NoC output register. It holds one due bit for each of the 64 values
+of ``id``, so that the set fits every tracker size, and an entry at or
+above ``TRACKER_ENTRIES`` is never due. A write makes its tracker entry due, and a fill
 request makes both halves of its bank due and loads the bank's line
 address. The requests at the output register in a cycle are due for the
 answer sorted in the next cycle, which reached ``noc_rx`` in the same
@@ -159,8 +161,8 @@ The discard state also holds releases. It crosses to ``clk_core`` through
 ``u_noc_rx.u_sync_discarding`` as ``release_hold``, and the fence unit
 starts no release while it is 1 (section 6.4). A release that finds
 nothing dirty therefore cannot be answered while a write from before the
-reset is unacknowledged. A link reset clears the count, because the
-router port is reset with it, and writes from before a link reset are
+reset is unacknowledged. A link reset clears the requests that are due,
+because the router port is reset with it, and writes from before a link reset are
 covered by router rule 5 of the interface document, section 7.5.
 
 In the cycle in which it sees the reset, the ``clk_noc`` side empties the

@@ -133,7 +133,7 @@ module ccu_ref_link (
   logic [3:0]  tx_rptr_gray;
   logic        credit_in_q;
   int unsigned router_credits;
-  logic        entry_due [16];
+  logic        entry_due [64];
   logic [1:0]  half_due [4];
   logic [29:0] fill_line [4];
   logic        discarding;
@@ -324,8 +324,9 @@ module ccu_ref_link (
       for (int slot = 0; slot < 16; slot++) begin
         ack_marked[slot]  <= 1'b0;
         fill_marked[slot] <= 1'b0;
-        entry_due[slot]   <= 1'b0;
       end
+      for (int entry = 0; entry < 64; entry++)
+        entry_due[entry] <= 1'b0;
       for (int bank = 0; bank < 4; bank++)
         half_due[bank] <= 2'b00;
     end else begin
@@ -390,9 +391,9 @@ module ccu_ref_link (
       drop           = 1'b0;
       if (rx_valid_q) begin
         answer = 1'b0;
-        if (rx_q.kind == 2'd0 && rx_q.id < 16 && entry_due[rx_q.id[3:0]]) begin
+        if (rx_q.kind == 2'd0 && entry_due[rx_q.id]) begin
           answer = 1'b1;
-          entry_due[rx_q.id[3:0]] <= 1'b0;
+          entry_due[rx_q.id] <= 1'b0;
         end
         if (rx_q.kind == 2'd1 && half_due[rx_q.id[1:0]][rx_q.addr[0]]
             && fill_line[rx_q.id[1:0]] == rx_q.addr[30:1]) begin
@@ -428,7 +429,7 @@ module ccu_ref_link (
 
       // Requests at noc_tx in this cycle
       if (out_valid && out_entry.kind == 2'd0)
-        entry_due[out_entry.id[3:0]] <= 1'b1;
+        entry_due[out_entry.id] <= 1'b1;
       if (out_valid && out_entry.kind == 2'd1) begin
         half_due[out_entry.id[1:0]]  <= 2'b11;
         fill_line[out_entry.id[1:0]] <= out_entry.addr[30:1];
@@ -436,8 +437,8 @@ module ccu_ref_link (
 
       // Answers still due after this cycle
       answers_due = 1'b0;
-      for (int slot = 0; slot < 16; slot++)
-        if (entry_due[slot] && !(rx_valid_q && answer && rx_q.kind == 2'd0 && rx_q.id[3:0] == 4'(slot)))
+      for (int entry = 0; entry < 64; entry++)
+        if (entry_due[entry] && !(rx_valid_q && answer && rx_q.kind == 2'd0 && rx_q.id == 6'(entry)))
           answers_due = 1'b1;
       for (int bank = 0; bank < 4; bank++)
         for (int half = 0; half < 2; half++)
