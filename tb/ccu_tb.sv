@@ -2339,11 +2339,11 @@ module ccu_tb;
       fail("no answer to a request from before a core reset arrived after it, so discarding was not exercised");
   endtask
 
-  // Sixteen writes outstanding with their acknowledgments held and more
-  // waiting. Entry 6 is acknowledged, and acknowledged again a few cycles
-  // later, before any new write of entry 6 reaches noc_tx. The repeat
-  // finds the entry free and must be dropped, so the new write of entry 6
-  // is the only one sent until the holds end.
+  // A write outstanding in every tracker entry, acknowledgments held and
+  // more writes waiting. Entry 6 is acknowledged, and acknowledged again
+  // a few cycles later, before any new write of entry 6 reaches noc_tx.
+  // The repeat finds the entry free and must be dropped, so the new write
+  // of entry 6 is the only one sent until the holds end.
   task automatic repeated_ack_round(int gap);
     command  item;
     command  held_release;
@@ -2352,7 +2352,7 @@ module ccu_tb;
     longint  writes_before;
     int      previous;
 
-    for (int index = 0; index < 12; index++)
+    for (int index = 0; index < TRACKER_ENTRIES / 2 + 4; index++)
       item = dirty_line(index % 4, fresh_tag(), 8 + index / 4, index % 4);
     wait_idle();
     previous     = writes_seen;
@@ -2380,7 +2380,7 @@ module ccu_tb;
       fail($sformatf("CCU sent %0d writes with tracker entry 6 after one acknowledgment of it and a repeat %0d cycles later, expected 1",
                      entry_writes[6] - writes_before, gap));
     if (held_release.done())
-      fail("release answered while 15 of its acknowledgments are held");
+      fail($sformatf("release answered while %0d of its acknowledgments are held", TRACKER_ENTRIES - 1));
     hold_acks = 1'b0;
     finish(held_release);
     wait_idle();

@@ -2,6 +2,10 @@
 // ccu_tb_pkg.sv            Testbench state, scoreboard and L2 memory
 // ======================================================================
 
+`ifndef CCU_TRACKER_ENTRIES
+`define CCU_TRACKER_ENTRIES 16
+`endif
+
 package ccu_tb_pkg;
 
   timeunit 1ns;
@@ -30,8 +34,9 @@ package ccu_tb_pkg;
   localparam int IDS             = 16;
 
   // Tracker size of the specification, section 5.7. The bench may not
-  // read the parameter of dut, so a new size must be entered here too.
-  localparam int TRACKER_ENTRIES = 16;
+  // read the parameter of dut, so a build with another size sets
+  // CCU_TRACKER_ENTRIES for the bench and the reference model as well.
+  localparam int TRACKER_ENTRIES = `CCU_TRACKER_ENTRIES;
 
   localparam realtime NEVER     = 1.0e15;
 

@@ -2,8 +2,12 @@
 // ccu_ref_drain.sv         Reference model of the drain engine
 // ======================================================================
 
+`ifndef CCU_TRACKER_ENTRIES
+`define CCU_TRACKER_ENTRIES 16
+`endif
+
 module ccu_ref_drain #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = `CCU_TRACKER_ENTRIES
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
