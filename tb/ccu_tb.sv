@@ -2392,6 +2392,144 @@ module ccu_tb;
       repeated_ack_round(1 + (int'(seed) + round) % 4);
   endtask
 
+  // ====================================================================
+  // Tracker entries acknowledged one at a time
+  // ====================================================================
+
+  // Dirty lines for half again as many writes as the tracker holds, and a
+  // release with acknowledgments held until every entry is in use. The
+  // entries are then acknowledged one at a time in random order. While
+  // writes still wait, the next write must take the entry just freed,
+  // because no other is free.
+  task automatic scattered_round();
+    command      item;
+    command      held_release;
+    logic [22:0] tag;
+    realtime     mark;
+    realtime     last_ack_at;
+    longint      entry_before;
+    int          open_entries[$];
+    int          lines;
+    int          previous;
+    int          sent_before;
+    int          entry;
+    int          waited;
+    int          high_reused;
+
+    lines = 3 * TRACKER_ENTRIES / 4;
+    tag   = fresh_tag();
+    for (int index = 0; index < lines; index++)
+      item = dirty_line(index % 4, tag, 2 + index / 4, index % 4);
+    wait_idle();
+
+    // Tracker filled
+    previous         = writes_seen;
+    open_writes_most = 0;
+    hold_acks        = 1'b1;
+    held_release     = fence(0, OP_RELEASE);
+    wait_writes_settle(400);
+    if (writes_seen - previous != TRACKER_ENTRIES || open_write_at.size() != TRACKER_ENTRIES)
+      fail($sformatf("%0d writes issued and %0d unacknowledged with acknowledgments held, expected the tracker's %0d",
+                     writes_seen - previous, open_write_at.size(), TRACKER_ENTRIES));
+
+    // Acknowledgments of entries never allocated free nothing
+    inject(RX_ACK, 6'(TRACKER_ENTRIES), '0, '0);
+    inject(RX_ACK, 6'd63, '0, '0);
+    cycles(100);
+    if (writes_seen - previous != TRACKER_ENTRIES)
+      fail($sformatf("write sent after acknowledgments of entries %0d and 63 with the tracker full",
+                     TRACKER_ENTRIES));
+
+    // One acknowledgment at a time
+    high_reused = 0;
+    last_ack_at = 0.0;
+    while (open_write_at.size() > 0) begin
+      if (held_release.done())
+        fail($sformatf("release answered while %0d of its writes are unacknowledged", open_write_at.size()));
+      open_entries.delete();
+      foreach (open_write_at[key])
+        open_entries.push_back(key);
+      entry        = open_entries[random_below(open_entries.size())];
+      entry_before = entry_writes[entry];
+      sent_before  = writes_seen;
+      mark         = $realtime;
+      freed_entries.push_back(entry);
+      wait_ack(entry, mark);
+      last_ack_at = entry_acked_at[entry];
+      if (writes_seen - previous < 2 * lines) begin
+        waited = 0;
+        while (entry_writes[entry] == entry_before && waited < 200) begin
+          @(posedge clk_noc);
+          waited++;
+        end
+        if (entry_writes[entry] == entry_before)
+          fail($sformatf("entry %0d acknowledged at %0.3f ns not taken again in 200 cycles, with %0d writes waiting",
+                         entry, last_ack_at, 2 * lines - (writes_seen - previous)));
+        else if (writes_seen != sent_before + 1)
+          fail($sformatf("%0d writes sent after the acknowledgment of entry %0d, with no other entry free",
+                         writes_seen - sent_before, entry));
+        else if (entry >= 16)
+          high_reused++;  // beyond a due set of 16 bits
+      end
+    end
+    cycles(20);
+
+    if (writes_seen - previous != 2 * lines)
+      fail($sformatf("release of %0d full lines sent %0d writes", lines, writes_seen - previous));
+    if (open_writes_most != TRACKER_ENTRIES)
+      fail($sformatf("at most %0d writes unacknowledged, expected the tracker's %0d", open_writes_most,
+                     TRACKER_ENTRIES));
+    if (TRACKER_ENTRIES > 16 && high_reused == 0)
+      fail("no entry from 16 up was freed and taken again, so the case was not exercised");
+    $display("NOTE  %0d writes, %0d unacknowledged at most, %0d entries from 16 up taken again", writes_seen - previous,
+             open_writes_most, high_reused);
+    hold_acks = 1'b0;
+    finish(held_release);
+    if (held_release.answered && held_release.answered_at <= last_ack_at)
+      fail($sformatf("release answered at %0.3f ns, before its last acknowledgment at %0.3f ns",
+                     held_release.answered_at, last_ack_at));
+    wait_idle();
+    check_receive_credits();
+  endtask
+
+  // Every line dirty and one release, with latencies of 2 to 30 ns each
+  // way, so that acknowledgments return out of order with more than 16
+  // writes out
+  task automatic scattered_drain();
+    command      item;
+    logic [22:0] tags [2];
+    int          previous;
+    tags[0] = fresh_tag();
+    tags[1] = fresh_tag();
+    for (int set = 0; set < 32; set++)
+      for (int bank = 0; bank < 4; bank++) begin
+        item = dirty_line(bank, tags[0], set, bank);
+        item = dirty_line(bank, tags[1], set, bank);
+      end
+    wait_idle();
+    set_latency(2.0, 30.0, 2.0, 30.0);
+    previous         = writes_seen;
+    open_writes_most = 0;
+    release_all(1);
+    if (writes_seen - previous != 512)
+      fail($sformatf("release of 256 full lines sent %0d writes, expected 512", writes_seen - previous));
+    // Writes still crossing to noc_tx and acknowledgments still crossing
+    // back hold entries too, so the ports see fewer than the tracker holds
+    if (TRACKER_ENTRIES > 16 && open_writes_most <= 16)
+      fail($sformatf("at most %0d writes unacknowledged in a release of 256 full lines, so no more than 16 were out",
+                     open_writes_most));
+    $display("NOTE  release of 256 full lines: %0d writes unacknowledged at most", open_writes_most);
+    set_latency(4.0, 8.0, 4.0, 8.0);
+    wait_idle();
+    credit_probe(2);
+  endtask
+
+  task automatic test_scattered_acks();
+    for (int round = 0; round < 3; round++)
+      scattered_round();
+    scattered_drain();
+  endtask
+
   // A fill flit for the line of a missed load reaches noc_rx before the
   // bank's fill request reaches noc_tx, with words that no core stored.
   // The bank has no fill outstanding at the ports yet, so the flit must be
@@ -2496,6 +2634,7 @@ module ccu_tb;
       "reset_core": test_reset_core();
       "reset_noc": test_reset_noc();
       "reset_min": test_reset_min();
+      "scattered_acks": test_scattered_acks();
       "stray_answer_reset": test_stray_answer_reset();
       "repeated_ack": test_repeated_ack();
       "early_fill": test_early_fill();

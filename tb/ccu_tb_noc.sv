@@ -152,6 +152,8 @@ module ccu_tb_noc (
         if (lines_open.exists(noc_tx_addr) && lines_open[noc_tx_addr] > 0)
           fail($sformatf("second write of half line %08h while the first is unacknowledged", noc_tx_addr));
         write_open[int'(noc_tx_id)] = flit;
+        if (write_open.size() > open_writes_most)
+          open_writes_most = write_open.size();
         open_write_at[int'(noc_tx_id)] = $realtime;
         lines_open[noc_tx_addr] = lines_open.exists(noc_tx_addr) ? lines_open[noc_tx_addr] + 1 : 1;
         writes_seen++;
