@@ -33,7 +33,7 @@ eco-sim: $(ECO_SRC)/.applied
 	$(MAKE) -C $(ECO_SRC) sim BUILD=$(ECO_DIR)/build THREADS=$(THREADS)
 
 eco-sim-limit: $(ECO_SRC)/.applied
-	$(MAKE) -C $(ECO_SRC) sim BUILD=$(ECO_DIR)/build THREADS=$(THREADS) SIM_RUNS="$(ECO_RUNS)"
+	$(MAKE) -C $(ECO_SRC) sim BUILD=$(ECO_DIR)/build THREADS=$(THREADS) SIM_RUNS="$(ECO_RUNS)" SIM32_RUNS=
 
 eco-ref-compare: $(ECO_SRC)/.applied
 	$(MAKE) -C $(ECO_SRC) ref-compare BUILD=$(ECO_DIR)/build THREADS=$(THREADS)
@@ -87,7 +87,7 @@ eco-sim-fails: $(ECO_SRC)/.applied
 	  $(ECO_MUTANT)/rtl/ccu_drain_flit_reg.sv
 	@grep -q 'push_words | 4' $(ECO_MUTANT)/rtl/ccu_drain_flit_reg.sv \
 	  || { echo "eco-sim-fails: the flit register line to mutate was not found"; exit 1; }
-	@if $(MAKE) -C $(ECO_MUTANT) sim BUILD=$(ECO_MUTANT)/build THREADS=$(THREADS) SIM_RUNS="$(ECO_RUNS)"; then \
+	@if $(MAKE) -C $(ECO_MUTANT) sim BUILD=$(ECO_MUTANT)/build THREADS=$(THREADS) SIM_RUNS="$(ECO_RUNS)" SIM32_RUNS=; then \
 	  echo "eco-sim-fails: the limit runs passed with mutant 21"; exit 1; \
 	fi
 	@grep -l '^BENCH FAIL' $(ECO_MUTANT)/build/sim/test_limit*.log \

@@ -52,20 +52,52 @@ $(SIM_DIR)/drain/Vccu_drain_tb: $(DRAIN_SOURCES) mk/sim.mk
 	verilator $(SIM_FLAGS) --top-module ccu_drain_tb --Mdir $(SIM_DIR)/drain -o Vccu_drain_tb $(DRAIN_SOURCES) \
 	  > $(SIM_DIR)/drain/build.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/drain/build.log; exit 1; }
 
-# Every run goes, and the target fails if any run's verdict is not BENCH PASS
-sim: $(SIM_DIR)/top/Vccu_tb
-	@status=0; \
-	for run in $(SIM_RUNS); do \
+# 32 tracker entries: ccu_drain is compiled from a copy whose default is
+# changed, since -G reaches only the top and defparam takes one dot.
+# CCU_TRACKER_ENTRIES gives the bench and ccu_ref_drain the same size.
+SIM32_DIR     := $(SIM_DIR)/tracker32
+SIM32_ENTRIES := 32
+SIM32_RUNS    ?= test=scattered_acks,seed=16
+SIM32_SOURCES := $(filter-out rtl/ccu_drain.sv,$(SIM_SOURCES)) $(SIM32_DIR)/ccu_drain.sv
+
+$(SIM32_DIR)/ccu_drain.sv: rtl/ccu_drain.sv mk/sim.mk
+	@mkdir -p $(@D)
+	@sed 's/^\( *parameter int TRACKER_ENTRIES *= *\)16$$/\1$(SIM32_ENTRIES)/' $< > $@.new
+	@[ "$$(grep -c '^ *parameter int TRACKER_ENTRIES *= *$(SIM32_ENTRIES)$$' $@.new)" = 1 ] \
+	  || { rm -f $@.new; echo "$<: no default of 16 for TRACKER_ENTRIES to change"; exit 1; }
+	@mv $@.new $@
+
+$(SIM32_DIR)/Vccu_tb: $(SIM32_SOURCES) $(wildcard tb/*.svh) mk/sim.mk
+	@mkdir -p $(SIM32_DIR)
+	verilator $(SIM_FLAGS) -Itb +define+CCU_TRACKER_ENTRIES=$(SIM32_ENTRIES) --top-module ccu_tb \
+	  --Mdir $(SIM32_DIR) -o Vccu_tb $(SIM32_SOURCES) \
+	  > $(SIM32_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(SIM32_DIR)/build.log; exit 1; }
+
+# Runs $(2) on bench $(1) with logs in $(3), label $(4) after the
+# plusargs. Any verdict but BENCH PASS sets status to 1.
+sim_runs = for run in $(2); do \
 	  args="+$${run//,/ +}"; \
-	  log="$(SIM_DIR)/$${run//[=,+]/_}.log"; \
+	  log="$(3)/$${run//[=,+]/_}.log"; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/top/Vccu_tb $$args +period_ns=$(SIM_PERIOD) > "$$log" 2>&1 || status=1; \
+	  $(1) $$args +period_ns=$(SIM_PERIOD) > "$$log" 2>&1 || status=1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' "$$log" | tail -n 1); \
-	  printf '%-72s %-16s %5.1f s\n' "$$args" "$${verdict:-no verdict}" "$$seconds"; \
+	  printf '%-72s %-16s %5.1f s\n' "$$args$(4)" "$${verdict:-no verdict}" "$$seconds"; \
 	  grep -E '^(FIGURE|ERROR)' "$$log" | head -n 3 | sed 's/^/    /'; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; \
+	done
+
+# Every run goes, the 32-entry runs included, and the target fails if any
+# run's verdict is not BENCH PASS. SIM32_RUNS= leaves the 32-entry bench out.
+sim: $(SIM_DIR)/top/Vccu_tb $(if $(strip $(SIM32_RUNS)),$(SIM32_DIR)/Vccu_tb)
+	@status=0; \
+	$(call sim_runs,$(SIM_DIR)/top/Vccu_tb,$(SIM_RUNS),$(SIM_DIR),); \
+	$(call sim_runs,$(SIM32_DIR)/Vccu_tb,$(SIM32_RUNS),$(SIM32_DIR), ($(SIM32_ENTRIES) entries)); \
+	exit $$status
+
+sim-tracker32: $(SIM32_DIR)/Vccu_tb
+	@status=0; \
+	$(call sim_runs,$(SIM32_DIR)/Vccu_tb,$(SIM32_RUNS),$(SIM32_DIR), ($(SIM32_ENTRIES) entries)); \
 	exit $$status
 
 # The seeds of the unit bench's sign-off runs
@@ -83,4 +115,4 @@ sim-drain: $(SIM_DIR)/drain/Vccu_drain_tb
 	done; \
 	exit $$status
 
-.PHONY: sim sim-drain
+.PHONY: sim sim-tracker32 sim-drain
