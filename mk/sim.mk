@@ -52,20 +52,22 @@ $(SIM_DIR)/drain/Vccu_drain_tb: $(DRAIN_SOURCES) mk/sim.mk
 	verilator $(SIM_FLAGS) --top-module ccu_drain_tb --Mdir $(SIM_DIR)/drain -o Vccu_drain_tb $(DRAIN_SOURCES) \
 	  > $(SIM_DIR)/drain/build.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/drain/build.log; exit 1; }
 
-# 32 tracker entries: ccu_drain is compiled from a copy whose default is
+# Another tracker size: ccu_drain is compiled from a copy whose default is
 # changed, since -G reaches only the top and defparam takes one dot.
 # CCU_TRACKER_ENTRIES gives the bench and ccu_ref_drain the same size.
+TRACKER_COPY  := $(BUILD)/tracker
+
+$(TRACKER_COPY)/ccu_drain_%.sv: rtl/ccu_drain.sv mk/sim.mk
+	@mkdir -p $(@D)
+	@sed 's/^\( *parameter int TRACKER_ENTRIES *= *\)16$$/\1$*/' $< > $@.new
+	@[ "$$(grep -c '^ *parameter int TRACKER_ENTRIES *= *$*$$' $@.new)" = 1 ] \
+	  || { rm -f $@.new; echo "$<: no default of 16 for TRACKER_ENTRIES to change"; exit 1; }
+	@mv $@.new $@
+
 SIM32_DIR     := $(SIM_DIR)/tracker32
 SIM32_ENTRIES := 32
 SIM32_RUNS    ?= test=scattered_acks,seed=16
-SIM32_SOURCES := $(filter-out rtl/ccu_drain.sv,$(SIM_SOURCES)) $(SIM32_DIR)/ccu_drain.sv
-
-$(SIM32_DIR)/ccu_drain.sv: rtl/ccu_drain.sv mk/sim.mk
-	@mkdir -p $(@D)
-	@sed 's/^\( *parameter int TRACKER_ENTRIES *= *\)16$$/\1$(SIM32_ENTRIES)/' $< > $@.new
-	@[ "$$(grep -c '^ *parameter int TRACKER_ENTRIES *= *$(SIM32_ENTRIES)$$' $@.new)" = 1 ] \
-	  || { rm -f $@.new; echo "$<: no default of 16 for TRACKER_ENTRIES to change"; exit 1; }
-	@mv $@.new $@
+SIM32_SOURCES := $(filter-out rtl/ccu_drain.sv,$(SIM_SOURCES)) $(TRACKER_COPY)/ccu_drain_$(SIM32_ENTRIES).sv
 
 $(SIM32_DIR)/Vccu_tb: $(SIM32_SOURCES) $(wildcard tb/*.svh) mk/sim.mk
 	@mkdir -p $(SIM32_DIR)
