@@ -34,7 +34,8 @@ The components are listed below.
    ``tb/ccu_tb_check.sv``   ``ccu_tb_check``    port rules during and after reset
    ``tb/ccu_drain_tb.sv``   ``ccu_drain_tb``    unit testbench of ``ccu_drain``
    ``model/ref/*.sv``       ``ccu_ref``         reference model, compared in every run
-   ``mk/sim.mk``                                ``make sim`` and ``make sim-drain``
+   ``mk/sim.mk``                                ``make sim``, ``make sim-tracker32`` and
+                                                ``make sim-drain``
    =======================  ==================  ==================================================
 
 ``clk_core`` takes its period from ``+period_ns``. ``clk_noc`` runs at
@@ -159,9 +160,9 @@ The router checks the following rules.
               counting from cycle n+2
    4.2        no receive credit beyond the 16 given, and all 16 back when the
               link is idle
-   4.1, 4.3   a write has a mask, no data outside it and an entry of 0 to 15
-              that is not in use, and at most 16 writes and 256 words are
-              unacknowledged
+   4.1, 4.3   a write has a mask, no data outside it and an entry below
+              ``TRACKER_ENTRIES`` that is not in use, and at most
+              ``TRACKER_ENTRIES`` writes and 256 words are unacknowledged
    4.3        no second write of a half line while the first is unacknowledged
    4.1, 4.4   a fill request has no mask, data or half bit, names its bank,
               and comes only with no write of its line outstanding and no fill
@@ -296,10 +297,18 @@ review by their numbers.
                          ``noc_rx`` 1 to 3 ns after the miss, before the fill request
                          is at ``noc_tx``, with words that no core stored; bank 2
                          first, then every bank. The load must return the L2's words
+   scattered_acks        with 32 tracker entries. Three rounds of 24 dirty lines       R11
+                         released with acknowledgments held until all 32 entries are
+                         in use, stray acknowledgments of entries 32 and 63, then
+                         every write acknowledged singly in random order. Each freed
+                         entry must go to the next write while writes wait, and the
+                         release is answered only after its last acknowledgment. Then
+                         a release of 256 full lines with latencies of 2 to 30 ns
    ====================  ============================================================  =============
 
-Each round of the last three runs fails as not exercised when its case
-did not occur at the ports, because each depends on the design's timing
+Each round of the stray_answer_reset, repeated_ack and early_fill runs
+fails as not exercised when its case did not occur at the ports,
+because each depends on the design's timing
 (the stray flit must arrive before the request, the repeat before the
 entry is sent again). Every receive credit must come back at the end of
 each round. The port check of ``ccu_tb_check`` follows every tracker
@@ -356,13 +365,48 @@ The plusargs of each run are listed below, in the order in which
    stray_answer_reset    ``+test=stray_answer_reset +seed=13``
    repeated_ack          ``+test=repeated_ack +seed=14``
    early_fill            ``+test=early_fill +seed=15``
+   scattered_acks        ``+test=scattered_acks +seed=16``, 32 tracker entries
    ====================  ==================================================================
 
 The first nine runs took 10.5 s of simulation together on the RTL
 (``rtl_simulation_s`` of ``signoff run signoff/skopelos_ccu.toml --only
-bench,coverage``, run V1), and the last three add under 0.5 s in
+bench,coverage``, run V1), and the next three add under 0.5 s in
 ``make sim``. On two cores beside the coverage check, that
-bench check takes 130 s with the build.
+bench check takes 130 s with the build. The scattered_acks run takes
+0.4 s, and its own build about two minutes with four threads.
+
+The delivered tracker has 16 entries, and the specification, section
+5.7, accepts 16 to 48. The scattered_acks run is built with 32 entries
+by ``make sim-tracker32``, which ``make sim`` also runs. Verilator sets
+only the top's parameters from the command line and takes no defparam
+of more than one level, so the build compiles a copy of
+``rtl/ccu_drain.sv`` from the build folder, in which sed has changed the
+default of 16 to 32. The build stops when that default line is not
+found. The define ``CCU_TRACKER_ENTRIES`` gives the same size to the
+bench's ``TRACKER_ENTRIES`` and to ``ccu_ref_drain``, and is 16 when it
+is not given, so the 16-entry build is unchanged. The port check, the
+router model and the scoreboard take the tracker size from
+``TRACKER_ENTRIES`` alone. The sign-off bench runs on netlists of 16
+entries and does not include the run.
+
+In each round of scattered_acks the router model must see exactly 32
+writes unacknowledged before the first acknowledgment, and at least one
+entry from 16 up must be freed and taken again. During the release of
+256 full lines it must see more than 16. That count stays below 32,
+because writes still crossing to ``noc_tx`` and acknowledgments still
+crossing back hold tracker entries that the ports do not show.
+
+The run failed on a copy of this checkout whose receive link and link
+model came from before the due bit for every value of the tracker id.
+Its first error came at 992.814 ns, where entry 16, acknowledged at
+791.814 ns, was not taken again within 200 cycles while 16 writes
+waited, and the run stopped 200 ``clk_core`` cycles later. It passes on
+the RTL of this checkout (run V5).
+
+``make ref-compare`` also runs seed 1 with 32 entries
+(``make ref-compare-tracker32``), built from the same copy of
+``ccu_drain``. That seed sends 1,825 of its 11,474 writes from entries
+16 to 31 and shows no difference.
 
 7 Drain engine unit testbench
 =============================
@@ -579,6 +623,14 @@ see how far the drain engine backs up into the banks, so the staging
 store's capacity is checked in the unit bench alone. Rule 5 of the link reset binds the router, so the link reset
 variant of case M3 checks the router model's own behaviour and the
 CCU's answer together, and cannot show a fault of the CCU alone.
+
+``make ref-compare`` judges only the difference between the RTL and
+``ccu_ref``, and has no check that traffic keeps moving. With 32
+entries, the receive link and the link model from before the due bit
+for every tracker id both drop the acknowledgments of entries 16 and
+above, and seed 1 still passes, although its cores get 11,247 requests
+accepted against 48,602 on the present RTL. The same RTL against the
+present model fails on ``noc_rx_credit`` in cycle 1008.
 
 11 Four-state check
 ===================

@@ -99,4 +99,9 @@ not a layout.
    V4     ``make formal-ccu_noc_tx_reset.masked`` and         the transmit pointer proof passes in 40 s, and
           ``make formal-fails``                               its check without ``core_up`` fails at step 44
                                                               as it must (the verification document, 14)
+   V5     ``make sim``, ``make ref-compare`` and              all 13 runs pass, scattered_acks with 32
+          ``make eco-sim`` with the 32-entry runs, and        entries included. No seed differs from the
+          ``make sim-tracker32`` on a copy with the receive   model, and 15 ECO runs pass. On the earlier
+          link and link model from before the due bit for     link, scattered_acks fails at 992.814 ns (the
+          every tracker id                                    verification document, 6)
    =====  ==================================================  ==============================================

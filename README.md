@@ -127,8 +127,8 @@ Other targets:
 
 | Target | Action |
 |---|---|
-| `make sim`, `make sim-drain` | testbench runs outside `signoff` |
-| `make ref-compare` | RTL against the reference model, eight seeds of 100,000 cycles |
+| `make sim`, `make sim-tracker32`, `make sim-drain` | testbench runs outside `signoff` (`make sim` includes the run with 32 tracker entries, which `make sim-tracker32` runs alone) |
+| `make ref-compare`, `make ref-compare-tracker32` | RTL against the reference model, eight seeds of 100,000 cycles and one more with 32 tracker entries (the last alone) |
 | `make model` | Murphi models (outside CI) |
 | `make synth` | synthesis of every level |
 | `make place`, `make gds-ccu_bank`, `make gds-ccu_drain` | partitions through placement, or to GDS (tree, global route, detailed route, extraction, ECO by threshold-voltage swap, fill, GDS) |
