@@ -632,6 +632,14 @@ above, and seed 1 still passes, although its cores get 11,247 requests
 accepted against 48,602 on the present RTL. The same RTL against the
 present model fails on ``noc_rx_credit`` in cycle 1008.
 
+The 32-entry build runs scattered_acks and one comparison seed only.
+The other runs of ``make sim`` passed on it once, by hand, and are not
+in the makefiles. The sign-off bench, its coverage and its mutants use
+16 entries, and the drain unit testbench (``ccu_drain_tb``) is written
+for 16 entries and is not run at 32. The check that an entry from 16 up
+is taken again names the boundary of the fault that the run was written
+for, not the tracker size.
+
 11 Four-state check
 ===================
 

@@ -75,7 +75,9 @@ its ``clk_noc`` figures are in the records.
    T24    every level     top GRT,         -7.5 (GRT)      -0.050 (GRT)    +0.1 (GRT)  0         --   see record   top_T24.rst
                           stopped
    T25    every level     top GRT, ended   -8.1 (GRT)      -0.061 (GRT)    0.0 (GRT)   0         --   see record   top_T25.rst
-   T26    every level     running          see record      see record      see record  --        --   see record   top_T26.rst
+   T26    every level     bank final,      +2.2 (bank)     see record      +3.6        --        0    see record   top_T26.rst
+                          ended
+   T27    every level     running          see record      see record      see record  --        --   see record   top_T27.rst
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,
