@@ -41,16 +41,13 @@ source flow/common/vt_libs.tcl
 
 # Extracted in a session of its own (extract.tcl), which keeps the
 # router's patches in this one: run R3's first ECO extracted here, and
-# sign-off then found 7,321 M2 minimum-area misses in the final database.
-# Every net is estimated once before the extraction is read over it,
-# since a first estimate of one net alone stops the session (OpenROAD
-# 26Q2, in computeAverageCutResistance). Drain run T29 resized two
-# drivers and placed no buffer, and its ECO ended there.
-source $kit/setRC.tcl
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/$eco_from.spef
+# sign-off then found 7,321 M2 minimum-area misses in the final database
+proc read_extraction {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/$::eco_from.spef
+  }
 }
+read_extraction
 
 set ::clock_tree_built 1
 
@@ -738,8 +735,15 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
 
   restore_clock_rules $rules
 
-  # Estimated parasitics on the new wires, extracted ones elsewhere
+  # Estimated parasitics on the new wires, extracted ones elsewhere.
+  # Every net is estimated and the extraction read again before one net
+  # is estimated alone, which otherwise stops an OpenROAD 26Q2 session
+  # (drain run T29, in computeAverageCutResistance). The whole estimate
+  # cannot come before the swaps: it tracks their nets as changed, and
+  # the first insert_buffer then stops with EST-0104 (top run T30).
   source $kit/setRC.tcl
+  estimate_parasitics -placement
+  read_extraction
   dict for {name net} $rerouted {
     est::estimate_parasitic_net [sta::find_net $name]
   }
