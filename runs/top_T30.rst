@@ -109,3 +109,28 @@ ECO again and then the top from its floorplan. The top's later stages
 were therefore started as make's own command lines for the top's first
 ECO pass, extraction, second pass, final stage and GDS, on the kept
 databases.
+
+The first pass, started again at 05:03 with commit 6db29f1, went past
+the point where it had stopped. It read the same figures before its
+swaps, put 374 hold buffers ahead of endpoints that missed hold, most
+of them scan inputs, and resized the 472 drivers; no net was split. Its
+incremental detailed route left 122 violations, then 117 and 115, over
+15 passes by 06:22. Of the 115 markers of its tenth report, 74 are
+shorts and 32 metal spacing misses against the partitions' obstructions
+at x = 25.5 um, the west edge of the west arm's banks, on M4 to M6,
+among them nets ``net6999`` and ``net6957`` that the global route's
+long-wire report listed.
+
+3 End
+-----
+
+The session was landed while the top's first ECO pass was still in its
+incremental detailed route, and the stop ends it. The partitions' final
+databases, their views and the top's databases up to its detailed route
+(``9_route.odb`` and its extraction) are kept in the build folder. Not
+run: the top's ECO passes to their end, its final stage and GDS, its
+``signoff run --record``, the project's own checks on it (flat timing,
+clock-path slew, SLVT share, IR split, scan shift, four-state run), the
+functional ECO of the write limit with its sign-off, and the hand-off
+of both revisions. The markers at the banks' west edge are the first
+thing to read when the pass is run again.

@@ -27,8 +27,9 @@ their delays (commit 8ccd48d). Run T30 lays out every level with them
 from an empty build folder (record `top_T30`), repeating run T29, whose
 build folder was lost with the machine. Its partitions are signed off
 with the derate: `ccu_bank` and `ccu_drain` gave SIGNOFF PASS on their
-final databases. Its top was routed with no violation and was in its
-ECO stage when this was written. No layout of the top with the changes
+final databases. Its top was routed with no violation, and its first
+ECO pass was in its incremental route, with 115 router markers at the
+west arm's banks, when this was written. No layout of the top with the changes
 is finished or signed off in either revision.
 
 The top's figures and the ECO revision's below are those of the
