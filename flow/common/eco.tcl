@@ -573,6 +573,40 @@ foreach pin $missing {
 # Buffers on the nets that still miss
 # ----------------------------------------------------------------------
 
+# A point within eco_partition_clearance um of a hardened block, moved
+# out across the block's nearest edge to that distance. A level that
+# gives no clearance keeps its points. A buffer for a partition's pin
+# otherwise stands at the row's end, 1.1 um from the partition, where
+# its wires meet the obstruction's edge (run T19's M2 marker, see
+# clear_markers).
+proc clear_of_partitions {point} {
+  if {![info exists ::eco_partition_clearance]} {
+    return $point
+  }
+  set clearance [expr {round($::eco_partition_clearance * $::units)}]
+  lassign $point x y
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $clearance}]
+    set y0 [expr {[$box yMin] - $clearance}]
+    set x1 [expr {[$box xMax] + $clearance}]
+    set y1 [expr {[$box yMax] + $clearance}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set choices [lsort -integer -index 0 [list \
+      [list [expr {$x - $x0}] [list $x0 $y]] \
+      [list [expr {$x1 - $x}] [list $x1 $y]] \
+      [list [expr {$y - $y0}] [list $x $y0]] \
+      [list [expr {$y1 - $y}] [list $x $y1]]]]
+    return [lindex $choices 0 1]
+  }
+  return $point
+}
+
 # Buffer of a split, loads a buffer takes, and most parts of a net
 set split_buffer  BUFx4_ASAP7_75t_L
 set split_loads   20
@@ -610,7 +644,7 @@ proc split_net {net} {
         set term [lindex $loads $member]
         string cat [[$term getInst] getName] / [[$term getMTerm] getName]
       }]
-      set location [lmap coordinate $centre {expr {double($coordinate) / $::units}}]
+      set location [lmap coordinate [clear_of_partitions $centre] {expr {double($coordinate) / $::units}}]
       set buffer [insert_buffer -buffer_cell $::split_buffer -load_pins $pins \
                     -location $location -buffer_name eco_split -net_name eco_split_net]
       set inst [$::block findInst [get_full_name $buffer]]
@@ -678,7 +712,7 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
 
   foreach pin $hold_pins {
     set term [sta::sta_to_db_pin $pin]
-    set location [lmap coordinate [term_centre $term] {expr {double($coordinate) / $units}}]
+    set location [lmap coordinate [clear_of_partitions [term_centre $term]] {expr {double($coordinate) / $units}}]
     set load $pin
     set chain {}
     for {set link 0} {$link < [dict get $hold_need [get_full_name $pin]]} {incr link} {
@@ -714,6 +748,9 @@ if {([dict size $split_nets] || [llength $hold_pins] || [dict size $rerouted] ||
     }
   }
   global_route -end_incremental {*}$grt_options
+
+  # Kept to take up a detailed route that is stopped
+  write_db $build/${eco_to}_grt.odb
 
   set rules [lift_clock_rules]
 

@@ -120,6 +120,11 @@ set eco_hold_margin 8.0
 set eco_hold_chain  3
 set eco_other_modes {shift}
 
+# Hold and split buffers for partition pins stand this far out from the
+# partition. Run T19's repeater 1.4 um from u_bank1 kept an M2 marker
+# against its obstruction, which a move of 3 um more cleared.
+set eco_partition_clearance 4.5
+
 # The wide M6 and M7 carry the arms' long wires and keep a tenth for
 # detours. With a quarter, the first global route of the clock-tree
 # database ran past 15 rounds of overflow repair (run T7).
