@@ -150,10 +150,12 @@ module ccu_noc_rx (
   always_ff @(posedge clk_noc) begin
     if (!noc_rst_n) begin
       entry_due <= '0;
-      half_due  <= '{default: '0};
+      for (int bank = 0; bank < 4; bank++)
+        half_due[bank] <= '0;
     end else begin
       entry_due <= entry_due_next;
-      half_due  <= half_due_next;
+      for (int bank = 0; bank < 4; bank++)
+        half_due[bank] <= half_due_next[bank];
     end
   end
 
