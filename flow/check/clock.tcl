@@ -135,8 +135,12 @@ if {[llength [all_outputs]]} {
 # Macros (the top's partitions, the partitions' SRAMs) are not port
 # registers: their clock pins are reported with the macros below. Run
 # T13's routed top counted u_drain's clock pin among its port registers.
+# An output tied to a constant is its own fanin, and the cell found for
+# it is the level itself, which has no database instance (the drain
+# engine's tx_kind[1]).
 foreach inst $ends {
-  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
     continue
   }
   dict set at_ports [get_full_name $inst] 1
