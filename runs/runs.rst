@@ -85,6 +85,9 @@ its ``clk_noc`` figures are in the records.
    T30    every level     partitions GDS,  +4.0, +18.9     0               +3.6, +0.4  0         0    see record   top_T30.rst
                           sign-off; top
                           ECO, ended
+   T31    every level     partitions GDS,  +4.0, +18.9     0               +3.6, +0.4  0         0    see record   top_T31.rst
+                          sign-off; top
+                          route, ended
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,

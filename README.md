@@ -23,14 +23,16 @@ The receive link drops answers that match no request and counts only
 matching ones in the discard after a core reset (commit 1e2c7e3), it
 keeps a due bit for every tracker id (commit f1a33f8), and every mode
 and level derates the SRAMs' setup and hold checks by 10% as well as
-their delays (commit 8ccd48d). Run T30 lays out every level with them
-from an empty build folder (record `top_T30`), repeating run T29, whose
-build folder was lost with the machine. Its partitions are signed off
-with the derate: `ccu_bank` and `ccu_drain` gave SIGNOFF PASS on their
-final databases. Its top was routed with no violation, and its first
-ECO pass was in its incremental route, with 115 router markers at the
-west arm's banks, when this was written. No layout of the top with the changes
-is finished or signed off in either revision.
+their delays (commit 8ccd48d). Run T31 lays out every level with them
+from an empty build folder (record `top_T31`), because the machine was
+replaced and run T30's build folder was lost. Its partitions repeat run
+T30 byte for byte and are signed off with the derate: `ccu_bank` and
+`ccu_drain` gave SIGNOFF PASS on their final databases. Its top, from a
+new synthesis after commit 23b1c56, had passed global route with no
+overflow and was in its detailed route when this was written. No layout of the top with the changes is finished or signed
+off in either revision. The last finished layouts of the top lack all
+three changes: run T21 at commit da80143 for the base revision, and run
+E2 on run T19 at commit eff1781 for the ECO revision.
 
 The top's figures and the ECO revision's below are those of the
 layouts before the changes. They used the SRAMs' setup and hold checks
@@ -54,8 +56,11 @@ requests that are due, so that an answer that matches no request is
 dropped as the interface document, sections 4.3 and 4.4, states (commit
 1e2c7e3), and it keeps a due bit for every tracker id, so that the
 acknowledgments of entries 16 and above are taken when `TRACKER_ENTRIES`
-is set above 16 (commit f1a33f8). The partitions' RTL is unchanged by
-the last two.
+is set above 16 (commit f1a33f8). Commit 23b1c56 then resets and loads
+the receive link's fill-half due bits element by element, with no change
+of function, because Icarus did not compile the assignment pattern of
+commit 1e2c7e3 and the four-state run failed. The partitions' RTL is
+unchanged by the last three.
 
 ## Targets and results
 
@@ -66,10 +71,10 @@ link's changes (see above). Every timing figure is an estimate, because
 the SRAMs have a typical view only. Timing is at SS, 0.63 V, 100 C for
 setup and FF for hold, with 5% OCV and the specified uncertainty, on
 extracted parasitics. Partition figures are those of `signoff run
---record` on the final databases of run T30 (the flow of commit
-798b99b, built by `make` from an empty build folder, the same bytes as
-run T29; record `top_T30`), or of the
-project's own checks where so marked. The top's figures are those of
+--record` on the final databases of run T31 (built by `make` from an
+empty build folder at commit ffcdb20, the same bytes as runs T29 and
+T30; record `top_T31`), or of the project's own checks where so
+marked. The top's figures are those of
 run T21 (run T17's tree, global route of commit
 da80143, detailed route, ECO in two passes and final stage, the flow of
 commit da80143; record `top_T21`) by its whole `signoff run --record`,
@@ -77,25 +82,25 @@ or by the project's own checks where so marked. The ECO revision's figures are t
 
 | Target | Requirement | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +4.0 ps, `ccu_drain` +18.9 ps; top +11.0 ps | T30, T30, T21 | top met at SS in sign-off, +16.6 ps on the flow's extraction (E2, on T19) |
+| `clk_core` 800 MHz, setup at SS | WNS >= 0 at sign-off | `ccu_bank` +4.0 ps, `ccu_drain` +18.9 ps; top +11.0 ps | T31, T31, T21 | top met at SS in sign-off, +16.6 ps on the flow's extraction (E2, on T19) |
 | `clk_noc` 1.0 GHz, setup at SS | WNS >= 0 at sign-off | top +67.6 ps in flat timing at SS | T21 | met at SS in sign-off (E2) |
-| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.6 ps, `ccu_drain` +0.4 ps; top +4.4 ps at FF in both modes, shift +15.3 ps at SS | T30, T30, T21 | top func -3.4 ps at FF and shift -29.0 ps at SS, run T19's endpoints; the new register's paths +16.5 ps at FF (E2) |
-| SLVT share | at most 32% of cells | `ccu_bank` 0.13%, `ccu_drain` 0.00%, top 3.74% (own check) | T29, T29, T21 | top 4.19% (E2) |
-| Utilization | bank 52%, drain engine 55% | 52.3% and 55.5% of the core after routing (sign-off's figure) | T30 | partitions unchanged |
-| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | T30, T30, T11 | unchanged |
+| Hold at FF, 10 ps uncertainty | met | `ccu_bank` +3.6 ps, `ccu_drain` +0.4 ps; top +4.4 ps at FF in both modes, shift +15.3 ps at SS | T31, T31, T21 | top func -3.4 ps at FF and shift -29.0 ps at SS, run T19's endpoints; the new register's paths +16.5 ps at FF (E2) |
+| SLVT share | at most 32% of cells | `ccu_bank` 0.13%, `ccu_drain` 0.00%, top 3.74% (own check) | T31, T31, T21 | top 4.19% (E2) |
+| Utilization | bank 52%, drain engine 55% | 52.3% and 55.5% of the core after routing (sign-off's figure) | T31 | partitions unchanged |
+| Outline | bank 10,470 to 10,880 um2, drain 11,680 to 12,110 um2, top at most 163,500 um2 | 10,670.6, 11,879.4 and 160,417 um2 (top floorplan with a 16.2 um strip under the south arm; T11 had 158,634 um2) | T31, T31, T11 | unchanged |
 | Channels between partitions | at most 12 um | 11.89 um largest | T21 | unchanged |
-| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | every level routed within them with no router violation; sign-off's routing check passes at the top | T30, T30, T21 | the 73 changed nets routed within them with no router violation (E2) |
-| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.495%, top 1.39% (VDD) and 1.26% (VSS) | T30, T30, T21 | not run |
+| Routing layers | bank M1-M5, drain M1-M6, top M1-M7 | every level routed within them with no router violation; sign-off's routing check passes at the top | T31, T31, T21 | the 73 changed nets routed within them with no router violation (E2) |
+| Static IR drop | 3% per rail (partitions 1.0%, top 2.0%) | `ccu_bank` 0.363%, `ccu_drain` 0.495%, top 1.39% (VDD) and 1.26% (VSS) | T31, T31, T21 | not run |
 | Clock-path slew | 80 ps at every pin of the top's trees (constraints of both modes) | within it in every mode and corner, worst 79.9 ps at SS (own check); register clock pins at most 40.2 ps at TT (sign-off's 60 ps) | T21 | not run |
-| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 15.4 ps, `ccu_drain` 37.0 ps, top `clk_core` 59.6 ps and `clk_noc` 26.5 ps (sign-off, func SS) | T30, T30, T21 | frozen tree |
-| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | T30 sign-off bench | 6 cycles (`make eco-sim`) |
-| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | T30 sign-off bench | 1001 (`make eco-sim`) |
+| Port registers' clock about the mean | within 5% of the period (62.5 ps) | `ccu_bank` 15.4 ps, `ccu_drain` 37.0 ps, top `clk_core` 59.6 ps and `clk_noc` 26.5 ps (sign-off, func SS) | T31, T31, T21 | frozen tree |
+| Load hit, port to port | at most 7 cycles | 6 cycles (`bench_load_hit_cycles`) | T31 sign-off bench | 6 cycles (`make eco-sim`) |
+| Drain throughput | at least 990 flits per 1,000 cycles | 1001 (`bench_drain_flit_permille`) | T31 sign-off bench | 1001 (`make eco-sim`) |
 | Mutants caught | 26 of 30 and 14 of 20 at each level | 29 and 19 at every level, also with the receive link's change; the six survivors have SBY comparisons, all proved (run V3) | V2, V3, CI | top mutant 21 caught by the limit runs |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | V2 | not run |
 | Reference model | port traces equal over the whole bench | equal in every run, and in 8 seeds of 100,000 cycles | bench, `make ref-compare` | equal in 11 runs and 8 seeds (`make eco-ref-compare`) |
 | ECO size | at most 150 instances added or moved | | | 52 added, 9 ties removed, none moved (E2) |
 | Flat timing across the hierarchy | met | fails on T21 on slew alone (`make flat-timing`): setup and hold met in both modes at SS and FF (`clk_core` setup +0.9 ps at SS, hold +1.8 ps at FF), 69 pins over their slew limit at SS | T21 | not run |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS (28 checks each, with the SRAM check derate); `skopelos_ccu` SIGNOFF OPEN (28 checks pass, DRC and LVS included; electrical open, before the changes) | T30, T30, T21 | `skopelos_ccu-eco`: frozen tables pass, electrical and slack open as in run T19 (E2, in two parts); the partitions SIGNOFF PASS as handed off |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `ccu_bank` SIGNOFF PASS, `ccu_drain` SIGNOFF PASS (28 checks each, with the SRAM check derate); `skopelos_ccu` SIGNOFF OPEN (28 checks pass, DRC and LVS included; electrical open, before the changes) | T31, T31, T21 | `skopelos_ccu-eco`: frozen tables pass, electrical and slack open as in run T19 (E2, in two parts); the partitions as handed off SIGNOFF PASS (30 checks each, run T31) |
 
 ## Layout
 
@@ -202,7 +207,7 @@ in `signoff/pending`; the main items:
   written at an ideal clock edge. Commit 1b33a01 writes them at the
   clock-pin slew of the top's tree; run T22 was laid out with them up
   to its detailed route, and no finished run has them yet.
-- The partitions' margins are thin. In run T30, as in run T29, the
+- The partitions' margins are thin. In runs T29 to T31 the
   drain engine's hold is +0.4 ps at FF (`g_bank[3].u_skid/head_item[114]` into
   `g_bank[3].u_pair/data_high[114]`) and the bank's +3.6 ps, and the
   bank's setup is +4.0 ps.
@@ -228,11 +233,22 @@ in `signoff/pending`; the main items:
   clean runs T22 to T27 were stopped or ended with their sessions
   (records `top_T22` to `top_T27`). Run T30 ran `make` from an empty
   build folder through the partitions' sign-off and the top's detailed
-  route in about three and a half hours. Its top's ECO and later stages
-  run as make's command lines on the kept databases, because commit
-  6db29f1 changed the ECO script after the partitions' ECO, which it
-  leaves byte for byte the same (record `top_T30`). A clean run with
-  the top's sign-off takes longer than a session.
+  route in about three and a half hours, and its first ECO pass did not
+  finish (record `top_T30`). On the machine of run T31 the partitions
+  alone took 230 minutes from an empty build folder to their views
+  (record `top_T31`). A clean run with the top's sign-off takes longer
+  than a session. The ECO script changed after the partitions' ECO of
+  run T31 (commit 471ca19). The partitions give no clearance, so their
+  edits stay as they were (read from the script, not rerun), but `make`
+  in a kept build folder runs the partitions' ECO again and
+  then the top from its floorplan; the top's later stages are run as
+  make's own command lines instead.
+- The first ECO pass on run T30's routed top kept 115 router markers at
+  the west edge of the west arm's banks, against the partitions'
+  obstructions on M4 to M6, and its reports were lost before their
+  cause was read. Commit 471ca19 places hold and split buffers for
+  partition pins 4.5 um out from the partition and keeps the database
+  ahead of the ECO's detailed route; no run has tried it yet.
 - The drain engine's layout does not repeat exactly at a fixed thread
   count: from the same netlist, runs T22 and T23 mirrored 7,805 and
   7,804 cells in its detailed placement, and their figures differ from
