@@ -29,8 +29,9 @@ replaced and run T30's build folder was lost. Its partitions repeat run
 T30 byte for byte and are signed off with the derate: `ccu_bank` and
 `ccu_drain` gave SIGNOFF PASS on their final databases. Its top, from a
 new synthesis after commit 23b1c56, had passed global route with no
-overflow and was in its detailed route when this was written. No layout of the top with the changes is finished or signed
-off in either revision. The last finished layouts of the top lack all
+overflow and was in its detailed route when this was written. No
+layout of the top with the changes is finished or signed off in either
+revision. The last finished layouts of the top lack all
 three changes: run T21 at commit da80143 for the base revision, and run
 E2 on run T19 at commit eff1781 for the ECO revision.
 
@@ -48,7 +49,7 @@ routes) were last measured by run T27's top, which ended in its ECO on
 a drain engine that failed sign-off (record `top_T27`). Each open item
 stands in `signoff/pending` with its figure.
 
-**RTL freeze** is declared at commit 81ec356. Three changes followed,
+**RTL freeze** is declared at commit 81ec356. Four changes followed,
 each with its reason from a report: the transmit FIFO's write-pointer
 synchronizers of `u_noc_tx` are flop to flop (commit 668432c), the
 receive link checks every acknowledgment and fill flit against the
