@@ -172,7 +172,7 @@ $(ECO_PARTS): $(ECO_DIR)/%: $(BUILD)/%
 	cp $< $@
 
 # GDS as the flow writes it, with the partitions' GDS
-$(ECO_TOP)/9_final.gds: $(ECO_TOP)/9_final.odb $(ECO_PARTS) flow/common/def_split.py
+$(ECO_TOP)/9_final.gds: $(ECO_TOP)/9_final.odb $(ECO_PARTS) $(BUILD)/stamps/gds.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(KIT)/KLayout/asap7.lyt --output $(ECO_TOP)/klayout.lyt \
 	  --lef-files $(KIT_LEFS) $(EXTRA_LEFS_skopelos_ccu) --reference-dir $(ECO_TOP)

@@ -128,7 +128,9 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
             $(foreach m,fakeram_256x128 fakeram_32x46 fakeram7_64x256,$(KIT)/lef/$(m).lef)
 KIT_GDS  := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb flow/common/def_split.py
+STAMP_gds := flow/common/def_split.py
+
+$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.odb $(BUILD)/stamps/gds.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(KIT)/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
 	  --lef-files $(KIT_LEFS) $(EXTRA_LEFS_$*) --reference-dir $(BUILD)/$*

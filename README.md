@@ -115,7 +115,7 @@ or by the project's own checks where so marked. The ECO revision's figures are t
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of the three levels, with the locked limits |
 | `flow/` | synthesis script, constraints by mode and the OpenROAD stages of each level |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | table of runs, run records and layout pictures |
+| `runs/` | table of runs, run records, layout pictures and build archives (`runs/build`, written by `make archive`) |
 
 ## Tools
 
@@ -156,6 +156,7 @@ Other targets:
 | `make eco-sim`, `make eco-check` | the ECO revision's bench on a patched copy of the sources, and a check that its patch still applies |
 | `make eco-layout`, `make eco-signoff` | the ECO on the base revision's final top (new register's cone, placement in the decoder, scan splice, route of the changed nets), and its sign-off with frozen tables |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC by mode of every level and revision under `build/handoff/` |
+| `make archive RUN=name`, `make restore ARCHIVE=file` | the build folder's stage outputs, content stamps and sign-off folders, with their dates, packed into `runs/build/name.tar.xz`, or unpacked into an empty build folder, where `make` then redoes only the stages whose inputs changed since |
 | `make formal`, `make formal-fails` | SBY comparisons of the surviving mutants with the RTL and the transmit pointer proof (outside CI); `make formal-fails` shows two of them failing on bad inputs |
 
 The build folder is `build/`. Every stage depends on a stamp of its
