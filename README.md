@@ -156,7 +156,7 @@ Other targets:
 | `make eco-sim`, `make eco-check` | the ECO revision's bench on a patched copy of the sources, and a check that its patch still applies |
 | `make eco-layout`, `make eco-signoff` | the ECO on the base revision's final top (new register's cone, placement in the decoder, scan splice, route of the changed nets), and its sign-off with frozen tables |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC by mode of every level and revision under `build/handoff/` |
-| `make archive RUN=name`, `make restore ARCHIVE=file` | the build folder's stage outputs, content stamps and sign-off folders, with their dates, packed into `runs/build/name.tar.xz`, or unpacked into an empty build folder, where `make` then redoes only the stages whose inputs changed since |
+| `make archive RUN=name`, `make restore RUN=name` | each level's synthesis, latest stage, views, reports and content stamps, with their dates, packed into `runs/build/name/LEVEL.tar.xz` (`ARCHIVE_LEVELS` picks the levels), or unpacked into an empty build folder, where `make` then redoes only the stages whose inputs changed since |
 | `make formal`, `make formal-fails` | SBY comparisons of the surviving mutants with the RTL and the transmit pointer proof (outside CI); `make formal-fails` shows two of them failing on bad inputs |
 
 The build folder is `build/`. Every stage depends on a stamp of its
