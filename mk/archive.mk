@@ -6,8 +6,12 @@
 # content stamps and the common ones, its synthesis, its latest stage
 # with every file of that stage, its views for the top, its reports and
 # logs, all with their dates. Restored into an empty build folder, make
-# redoes only the stages whose inputs changed since. Earlier stages'
-# databases and sign-off folders are left out for size.
+# redoes only the stages whose inputs changed since. A partition's
+# earlier stages are left out for size, being made by pattern rules,
+# which make leaves unmade while a later stage is newer than their
+# inputs. The top's stages are explicit targets, which make would build
+# again, so the top's archive holds every stage. Sign-off folders are
+# left out.
 ARCHIVE_DIR    ?= runs/build
 RUN            ?=
 ARCHIVE_LEVELS ?= $(LEVELS)
@@ -25,7 +29,8 @@ archive_files = cd $(BUILD) && { \
   ls stamps | grep -vE '$(level_stamps)' | sed 's|^|stamps/|'; \
   latest=$$(ls -t $(1)/[0-9]_*.odb 2>/dev/null | head -1); \
   ls -d $(1)/synth.v $(1)/synth_stat.txt $(1)/logs $(1)/reports $(1)/*.lyt \
-        $(TOP)/views/$(1).lef $(TOP)/views/$(1)_*.lib $${latest%.odb}.* 2>/dev/null || true; }
+        $(TOP)/views/$(1).lef $(TOP)/views/$(1)_*.lib $(if $(filter $(TOP),$(1)),$(1)/[0-9]_*,$${latest%.odb}.*) \
+        2>/dev/null || true; }
 
 archive: $(addprefix archive-,$(ARCHIVE_LEVELS))
 

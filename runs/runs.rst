@@ -88,6 +88,9 @@ its ``clk_noc`` figures are in the records.
    T31    every level     partitions GDS,  +4.0, +18.9     0               +3.6, +0.4  0         0    see record   top_T31.rst
                           sign-off; top
                           route, ended
+   T32    every level     partitions GDS,  +4.0, +18.9     0               +3.6, +0.4  0         0    see record   top_T32.rst
+                          sign-off; top
+                          GRT, archived
    =====  ==============  ===============  ==============  ==============  ==========  ========  ===  ===========  ==========================
 
 Runs of the function checks alone are listed below. They judge the RTL,
@@ -117,3 +120,16 @@ not a layout.
           link and link model from before the due bit for     link, scattered_acks fails at 992.814 ns (the
           every tracker id                                    verification document, 6)
    =====  ==================================================  ==============================================
+
+Build archives are kept below ``runs/build``, one folder a run and one
+archive a level. They are written by ``make archive RUN=name`` and read
+by ``make restore RUN=name`` into an empty build folder.
+
+.. table:: Build archives
+
+   =====  ===================================================  =====================================
+   Run    Archives                                             Latest stage
+   =====  ===================================================  =====================================
+   T32    ``ccu_bank``, ``ccu_drain``, ``skopelos_ccu``        partitions final and GDS, top global
+                                                               route
+   =====  ===================================================  =====================================

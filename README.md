@@ -23,13 +23,16 @@ The receive link drops answers that match no request and counts only
 matching ones in the discard after a core reset (commit 1e2c7e3), it
 keeps a due bit for every tracker id (commit f1a33f8), and every mode
 and level derates the SRAMs' setup and hold checks by 10% as well as
-their delays (commit 8ccd48d). Run T31 lays out every level with them
-from an empty build folder (record `top_T31`), because the machine was
-replaced and run T30's build folder was lost. Its partitions repeat run
-T30 byte for byte and are signed off with the derate: `ccu_bank` and
-`ccu_drain` gave SIGNOFF PASS on their final databases. Its top, from a
-new synthesis after commit 23b1c56, had passed global route with no
-overflow and was in its detailed route when this was written. No
+their delays (commit 8ccd48d). Runs T31 and T32 laid out every level
+with them from an empty build folder (records `top_T31` and `top_T32`),
+each on a new machine that did not keep the last run's build folder.
+Their partitions repeat run T30 byte for byte and are signed off with
+the derate: `ccu_bank` and `ccu_drain` gave SIGNOFF PASS on their final
+databases. Their top, from a new synthesis after commit 23b1c56, passed
+global route with no overflow, and neither run reached the end of its
+detailed route. Run T32's build is kept in `runs/build/T32` (`make
+restore RUN=T32`): both partitions' final stages and views, and the
+top's global route. No
 layout of the top with the changes is finished or signed off in either
 revision. The last finished layouts of the top lack all
 three changes: run T21 at commit da80143 for the base revision, and run
@@ -156,7 +159,7 @@ Other targets:
 | `make eco-sim`, `make eco-check` | the ECO revision's bench on a patched copy of the sources, and a check that its patch still applies |
 | `make eco-layout`, `make eco-signoff` | the ECO on the base revision's final top (new register's cone, placement in the decoder, scan splice, route of the changed nets), and its sign-off with frozen tables |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC by mode of every level and revision under `build/handoff/` |
-| `make archive RUN=name`, `make restore RUN=name` | each level's synthesis, latest stage, views, reports and content stamps, with their dates, packed into `runs/build/name/LEVEL.tar.xz` (`ARCHIVE_LEVELS` picks the levels), or unpacked into an empty build folder, where `make` then redoes only the stages whose inputs changed since |
+| `make archive RUN=name`, `make restore RUN=name` | each level's synthesis, latest stage, views, reports and content stamps, with their dates, packed into `runs/build/name/LEVEL.tar.xz` (`ARCHIVE_LEVELS` picks the levels; a partition's earlier stages are left out, the top's are kept), or unpacked into an empty build folder, where `make` then redoes only the stages whose inputs changed since |
 | `make formal`, `make formal-fails` | SBY comparisons of the surviving mutants with the RTL and the transmit pointer proof (outside CI); `make formal-fails` shows two of them failing on bad inputs |
 
 The build folder is `build/`. Every stage depends on a stamp of its
@@ -238,13 +241,13 @@ in `signoff/pending`; the main items:
   route in about three and a half hours, and its first ECO pass did not
   finish (record `top_T30`). On the machine of run T31 the partitions
   alone took 230 minutes from an empty build folder to their views
-  (record `top_T31`). A clean run with the top's sign-off takes longer
-  than a session. The ECO script changed after the partitions' ECO of
-  run T31 (commit 471ca19). The partitions give no clearance, so their
-  edits stay as they were (read from the script, not rerun), but `make`
-  in a kept build folder runs the partitions' ECO again and
-  then the top from its floorplan; the top's later stages are run as
-  make's own command lines instead.
+  (record `top_T31`), and 215 minutes in run T32 (record `top_T32`).
+  A clean run with the top's sign-off takes longer than a session, so
+  run T32's build is archived by `make archive` for the next run to
+  restore. Run T32 built the partitions after the ECO script's change
+  of commit 471ca19, and their final databases equal run T31's, so the
+  partitions' ECO is unchanged by it, and `make` on the restored
+  archive goes on from the top's global route.
 - The first ECO pass on run T30's routed top kept 115 router markers at
   the west edge of the west arm's banks, against the partitions'
   obstructions on M4 to M6, and its reports were lost before their
